@@ -814,6 +814,10 @@ are their facing ports. The west outputs and east inputs are the rest,
 except the clock pins. The scan outputs are timed for setup in ``shift``
 only, since each segment ends in a lockup latch that opens on the falling
 edge and no register samples a scan input outside ``shift``.
+In ``shift`` (T = 10,000 ps) the latch launches at T/2, so a scan output
+has T/2 - B_out = 4,700 as its maximum and a scan input T/2 + B_out + w =
+5,310 (5,370 in the east); the budgets of the table would leave the latch
+no time.
 
 10.3 Derivation
 ---------------

@@ -86,3 +86,17 @@ top-detail-route:
 
 top-final:
 	$(TOP_ORFS) do-finish do-gds
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+# make picture PICTURE_ODB=<database> PICTURE_PNG=runs/pictures/<name>.png
+# draws the cells of a database without its wires, fitted to the die.
+PICTURE_RESOLUTION ?= 0.1
+
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
+	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PROJECT_ROOT=$(CURDIR) QT_QPA_PLATFORM=offscreen \
+	timeout 900 openroad -no_splash -no_init -gui flow/scripts/save_picture.tcl
+	@test -s $(PICTURE_PNG)

@@ -82,6 +82,39 @@ what   = "latch"
 names  = ["scan_*_lockup"]
 reason = "each scan segment ends in a lockup latch, transparent while the clock is low, which holds the last bit for the next partition's first flop"
 
+[[allow]]
+what   = "constant_output"
+names  = ["w_x_out_data[63]", "e_x_out_data[63]"]
+reason = "bit 63 of a particle record is newborn; PREDICT writes each moved particle without it (specification 2.1 and 3.3), and only moved particles cross an exchange link"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis merged or removed
+# ----------------------------------------------------------------------------
+
+# The rtl check of the first whole run found these RTL registers with no
+# partner in the final netlist, and five registers that read them
+# (u_pb0 to u_pb3 wdata_q[60], u_up.pin_kind[0]) with differing next states.
+[[retimed]]
+registers = ["resample_pb_wdata[60]", "u_update.factor_word_q[50]",
+             "u_update.factor_word_q[51]", "u_update.factor_word_q[54]",
+             "u_update.factor_word_q[55]", "u_update.factor_word_q[57]",
+             "u_update.factor_word_q[60]", "u_update.factor_word_q[62]",
+             "u_update.factor_word_q[63]", "u_update.record_word_q[97]",
+             "u_update.record_word_q[99]", "u_update.record_word_q[100]",
+             "u_update.record_word_q[101]", "u_update.record_word_q[103]",
+             "u_update.record_word_q[105]", "u_update.record_word_q[108]",
+             "u_update.record_word_q[109]", "u_update.record_word_q[110]",
+             "u_update.record_word_q[111]", "u_update.record_word_q[112]",
+             "u_update.record_word_q[113]", "u_update.record_word_q[114]",
+             "u_update.record_word_q[115]", "u_update.record_word_q[116]",
+             "u_update.record_word_q[117]", "u_update.record_word_q[118]",
+             "u_update.record_word_q[119]", "u_update.record_word_q[120]",
+             "u_update.record_word_q[121]", "u_update.record_word_q[122]",
+             "u_update.record_word_q[123]", "u_update.record_word_q[124]",
+             "u_update.record_word_q[125]", "u_update.record_word_q[126]",
+             "u_update.record_word_q[127]", "u_update.up_kind[0]"]
+reason = "synthesis removes registers that are never read (slot 3 of the update's record word and bits of its factor word, which with LANES = 1 go straight to the word being written) and registers that it finds constant or equal to another (the resampler's valid bit of the write data, bit 0 of the update's flit kind); the equiv check proves the final netlist against that synthesis"
+
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------

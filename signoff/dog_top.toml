@@ -89,20 +89,50 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, each synchronized by two stages in each domain that it clears"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.acknowledge_toggle_q", "u_config_cdc.request_level_q", "u_config_cdc.request_toggle_q",
+          "u_status_cdc.acknowledge_toggle_q", "u_status_cdc.request_toggle_q"]
+reason = "request and acknowledge toggles and the request level of the configuration and status handshakes between clk and ring_clk, each into a two-stage synchronizer (specification 6.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.hold_q"]
+to     = ["u_config_cdc.shadow"]
+reason = "the committed set is held in ring_clk from the request toggle until the acknowledge returns, and clk loads the shadow only when the synchronized request toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_cdc.hold_q"]
+to     = ["u_status_cdc.status"]
+reason = "the status is held in clk from the request toggle until the acknowledge returns, and ring_clk loads it only when the synchronized request toggle differs from its acknowledge"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_stripe0/w_scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched in the flow ahead of the clock tree; the RTL passes them straight through"
+reason = "scan chains are stitched in the flow ahead of the clock tree; the RTL passes them straight through. Stitching puts the top's outbound legs and their lockup latches between scan_in and u_stripe0's w_scan_in, which in func reach only scan inputs of flops whose scan enable is 0 (the partition's own rtl and equiv checks, with w_scan_en = 0), so they are held for the comparison"
 
 [[allow]]
 what   = "latch"
 names  = ["scan_chain*_lockup"]
 reason = "each chain's outbound leg ends in a lockup latch, transparent while the clock is low, which holds the last bit for u_stripe0's first scan flop"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis recoded
+# ----------------------------------------------------------------------------
+
+# Two flops of the synthesized netlist (_98551_, _98552_) carry the source
+# line of the loader's framing registers and have no partner in the RTL;
+# the rtl check found 26 registers that read them with differing next
+# states until the framing state was listed here.
+[[retimed]]
+registers = ["u_loader.state_q"]
+reason = "synthesis re-encodes the loader's framing state machine; what it feeds rests on the rtl check's random runs, and the equiv check proves the final netlist against that synthesis"
 
 # ----------------------------------------------------------------------------
 # Coverage

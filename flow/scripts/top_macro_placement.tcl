@@ -90,12 +90,21 @@ foreach inst $srams {
   set x [expr {(($top_region - $sram_gap - [$master getWidth]) / $site_width) * $site_width}]
   if {[string match *u_mg0* [$inst getName]]} {
     set y [expr {(([$core yMax] - [$master getHeight]) / $row_height) * $row_height}]
-    place_at $inst $x $y R0
+    set orientation R0
   } elseif {[string match *u_mg1* [$inst getName]]} {
-    place_at $inst $x [$core yMin] MX
+    set y [$core yMin]
+    set orientation MX
   } else {
     utl::error FLW 965 "SRAM [$inst getName] is neither mg0 nor mg1"
   }
+  # place_macro moves the macro onto the routing tracks. Its 525 M4 pins
+  # stand 0.144 um apart, and placed off track (run t3) none of them had a
+  # track through its centre (DRT-0419), so the router found no path to
+  # 22 of them (DRT-0255).
+  place_macro -macro_name [$inst getName] \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -orientation $orientation
+  $inst setPlacementStatus FIRM
 
   # Keep-out strip in front of the pins, for pin access and hold buffers
   set box [$inst getBBox]

@@ -144,6 +144,19 @@ if {$mode ne "shift" && [llength [get_cells -quiet {scan_*_lockup}]]} {
   set_false_path -setup -to [get_ports {w_scan_out[*] e_scan_out[*]}]
 }
 
+# In shift the latch launches at the falling edge, so a scan crossing has
+# half a period from the sending latch to the receiving flop: B_out to the
+# port as on any other crossing, and the rest for the wire and the
+# neighbour. The budgets above would give the latch no time at all.
+if {$mode eq "shift" && [llength [get_cells -quiet {scan_*_lockup}]]} {
+  set half [expr {$period / 2.0}]
+  set_output_delay {*}$west -max [expr {$half - $output_max}] [get_ports {w_scan_out[*]}]
+  set_output_delay {*}$east -max [expr {$half - $output_max}] [get_ports {e_scan_out[*]}]
+  set_input_delay  {*}$west -max [expr {$half + $output_max + $channel_wire}] [get_ports {w_scan_in[*]}]
+  set_input_delay  {*}$east -max [expr {$half + $output_max + $channel_wire + $spine_delay}] \
+    [get_ports {e_scan_in[*]}]
+}
+
 # ============================================================================
 # Clock spine
 # ============================================================================
