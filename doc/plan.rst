@@ -1098,14 +1098,17 @@ added in front of ``u_stripe0``'s ``w_clk`` until the partition's mean
 register clock lies d_ft after the mean of the top's channel registers at
 the slow corner. The partition's views give its insertion and d_ft at each
 corner. The figures of the clocked partition (run s6, estimated
-parasitics) are listed below.
+parasitics) and of its routed database with the extracted SPEF (views
+written for run t4) are listed below.
 
-========================= ========== ========== ==========
-Figure                    SS         TT         FF
-========================= ========== ========== ==========
-Insertion L (mean, ps)    455.0      334.9      267.6
-Spine delay d_ft (ps)     134.6      104.7      86.5
-========================= ========== ========== ==========
+=============================== ========== ========== ==========
+Figure                          SS         TT         FF
+=============================== ========== ========== ==========
+Insertion L (mean, ps), clocked 455.0      334.9      267.6
+Spine delay d_ft (ps), clocked  134.6      104.7      86.5
+Insertion L (mean, ps), routed  433.5      320.8      257.9
+Spine delay d_ft (ps), routed   134.2      105.9      88.1
+=============================== ========== ========== ==========
 
 The spine delay is more than twice the 60 ps planned in section 10.1.
 The budgets of section 10.2 keep d_ft = 60, so eastbound crossings read

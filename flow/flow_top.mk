@@ -98,5 +98,5 @@ PICTURE_RESOLUTION ?= 0.1
 picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PROJECT_ROOT=$(CURDIR) QT_QPA_PLATFORM=offscreen \
-	timeout 900 openroad -no_splash -no_init -gui flow/scripts/save_picture.tcl
+	timeout 900 openroad -no_splash -no_init -exit flow/scripts/save_picture.tcl
 	@test -s $(PICTURE_PNG)

@@ -26,4 +26,8 @@ t1      dog_top      resize        -132.2      -8.39        n/a        n/a      
 t2      dog_top      detail place  +31.5       0            -15.8      n/a      n/a    n/a
 s6      dog_stripe   routed, 1 it. -139.8      -43.9        -76.1      0        27,132 n/a
 t3      dog_top      global route  -173.8      n/a          n/a        0        n/a    n/a
+t4      dog_top      routed, 1 it. -150.6      n/a          n/a        0        27,385 n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
+
+The sign-off command's own figures for the routed layouts of runs s6 and
+t4 are in the record of the first whole sign-off runs.

@@ -139,9 +139,13 @@ set_output_delay {*}$ring -min 0.0   [get_ports {scan_out[16]}]
 # inputs move half a period late by design. Outside shift every scan flop
 # selects its functional input (scan_en is held at 0 in func), so nothing
 # samples them. Setup is timed in shift alone; hold is timed in every mode.
-# Before stitching the scan inputs carry no path.
+# Before stitching the scan inputs carry no path. The loopback at the east
+# edge of u_stripe3 (its e_scan_out to its own e_scan_in) is the only path
+# inside clk_fwd2, a half-cycle path at the east edge, and is timed in
+# every mode, so that the exception leaves that clock with a timed path.
 if {$mode ne "shift" && [llength [get_cells -quiet {scan_chain*_lockup}]]} {
-  set_false_path -setup -to [get_pins {u_stripe*/w_scan_in[*] u_stripe*/e_scan_in[*]}]
+  set_false_path -setup -to [get_pins {u_stripe*/w_scan_in[*] u_stripe0/e_scan_in[*]
+                                        u_stripe1/e_scan_in[*] u_stripe2/e_scan_in[*]}]
 }
 
 # Test ports hold still in each mode, so their fanout takes the whole period
