@@ -94,3 +94,8 @@ output to the next flop's scan input, between flops on leaves up to 90 ps
 apart (``u_update.queue_q[137]/SI``, -57 ps at FF). Stitching by location
 ignores the tree's leaves, and reordering each band by leaf after the
 tree is the planned fix.
+
+The routed layout's timing, drop, DRC and LVS as the sign-off command
+reads them are in the record of the first whole sign-off runs (setup
+-162.6 ps at SS, hold -89.0 ps at SS and -64.2 ps at FF, 15,542 router
+violations, static drop 0.76%).
