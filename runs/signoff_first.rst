@@ -286,7 +286,8 @@ on VSS, against the top's 2% share. The partition's own 0.76% comes on
 top. The grid between M9 and the partitions' M6 pins (M7 straps every
 10.8 um, joined to M6 only where they cross) is the first suspect; the drop
 stands in ``signoff/pending`` until the bump map and a stronger M7 path are
-in.
+in. With that row in place, ``signoff run --only ir`` on the same layout
+reads ``OPEN ir`` (a partial run, ``runs/signoff_dog_top_ir_open.log``).
 
 Flat timing
 ===========
