@@ -14,7 +14,9 @@ working concrete cases through it. Each finding below is a fault that a
 case showed, with its fix in the specification and the test or run that
 covers it. R1 to R11 came from the first review of the plan. R12 to R16
 came from a second reading of the plan and were fixed in the
-specification before the RTL was written, so no RTL ever held them.
+specification before the RTL was written, so no RTL ever held them. R17
+onwards came from the review of the late change in section 13 by a
+reviewer who had only the requirements and that section.
 
 The findings are listed in the table below. Bench runs are named by their
 plusargs (``test=...``), and the sections are those of the specification.
@@ -67,6 +69,36 @@ R15   the configuration seeded every tile alike, so   medium   each generator is
 R16   a reset of ``clk`` alone between writes of a    high     the ring keeps a committed set that only a commit      ``test=reset_clk`` with a write pending
       set: the ``clk`` side requested the set again            changes, and sends it for a commit and for a
       and got a mix that was never committed                   request (6.3)
+R17   a model and bench written from section 13       medium   each quantity cites its subsection of sections 2 and 3 ``test=conflict_threshold``,
+      alone: K's rounding, q, o', f', D_K, D, Q_k, P,          where it is used; 13.6 works its first case and the    ``test=conflict_cell``,
+      j and F were used without their definitions, so          quotas (13.1 to 13.6)                                  ``test=conflict_stripe``
+      the frozen figures could only be refitted
+R18   o_p = 4,080, fz8 = 224, f_p = oz = 0: the       medium   K is defined as (x + 4,095) >> 12 of 3.6; this point   ``test=conflict_threshold`` (both points
+      window bound of 13.1 held for one rounding of K          has fz = 3,598 and K = 3,584 and resets, and           of 13.1)
+      only                                                     o_p = 4,025, fz8 = 227 lies in the window (13.1)
+R19   x from 14,672,897 to 14,675,968: the exact      medium   conflict mass is the 12-bit K that the design holds in ``test=conflict_threshold``
+      conflict is above 7/8, yet the cell is                   ``conflict_mass``; the window is a stated consequence,
+      normalized without a reason                              and no cell at or below 7/8 resets (13.1)
+R20   an unknown cell (W = 0, f_prev = 0,             medium   the zero record is kept, and q is forced to 0 so that  ``test=conflict_cell``
+      oz8 = fz8 = 0) gets 0xFF000000 from the frozen           the record of a reset cell is all zero (13.2)
+      rules, so the zero record of a reset cell is
+      not the record of an unknown cell
+R21   f_p = oz = 4,095: full conflict was said to     low      f_p is at most 4,079 because decay is 8 bits, so full  ``test=conflict_threshold`` (full-conflict
+      need o_p = fz = 4,095, which misses this route,          conflict needs o_p = fz = 4,095 and gives q = 0 (13.5) case)
+      where q = 255
+R22   a reset cell whose frozen o' was 0              low      D does not fall, and a stripe below the quota limit    ``test=conflict_stripe`` (quotas of the
+      (o_p = 4,080, fz8 = 255, K = 4,080), and a               draws at least as much for its mass (13.4)             other stripes)
+      stripe held at 1,024: D need not rise, and not
+      every other cell draws more
+R23   the quotas of 13.6 with T = 3,000,000: the      low      D = 17,179 from the truncated scale of 3.7, and        ``test=conflict_stripe``
+      exact ratio gives 1,024 a stripe, the section            Q_k = (S_k D) >> 24 = 1,023 (13.6)
+      1,023 without its working
+R24   size and place of the change: no count against  low      logic per update lane at ``LANES`` = 1, synthesis      ECO instance count and sign-off of the
+      3%, no lane count, and F is written to the               counts, and F formed from the forced o' in             changed partition, ``test=workload``
+      counters, not beside ``cm``                              ``dog_update_factor`` without a forcing of its own
+                                                               (13.7)
+R25   "reset configuration (decay = 230,              low      "at the register reset values" (13.6)                  wording only, no test
+      p_birth = 8)" used reset in a second sense
 ===== =============================================== ======== ====================================================== ==========================================
 
 2. Open points

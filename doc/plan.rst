@@ -1300,3 +1300,205 @@ Bumps shifted 25.75 um east, off the centre lines   1.81    1.65
 Columns every 103 um, over centres and channels     1.15    1.11
 M7 pairs not centred on the pin midpoints           0.75    1.03
 =================================================== ======= =======
+
+13. Conflict reset
+==================
+
+The changed design resets a cell whose conflict mass exceeds 7/8 to
+unknown and gives its particles zero weight, where the frozen design
+normalized the cell by D_K (section 3.6). The change is made to the
+hardened partition after closure. It sits in the record stage beside the
+write port of ``cm`` and replaces the full-conflict rule of section 3.6,
+which becomes one of its cases. Every other cell follows sections 3.6 to
+3.9 unchanged.
+
+13.1 Threshold
+--------------
+
+Conflict mass is the 12-bit K of section 3.6, K = (x + 4,095) >> 12 with
+the exact sum x = o_p fz + f_p oz, as the design holds it in
+``conflict_mass``. K is a fraction of 4,095, and seven eighths of 4,095 is
+3,583.125. K therefore exceeds 7/8 when 8 K > 28,665. The first value
+above is K = 3,584 (0.87521) and the last value below is K = 3,583
+(0.87497). No K equals 7/8, because 28,665 is odd. The logic compares
+K >= 3,584, and since 3,584 is 0xE00 the compare is the AND of
+``conflict_mass[11:9]``. A cell that meets it is called a reset cell.
+
+Because the compare is made on K, a cell resets exactly when
+x >= 14,675,969, an exact conflict x / 4,095^2 of 0.87518. No cell with
+an exact conflict of 7/8 or less resets. A cell with x from 14,672,897 to
+14,675,968 (3,072 values) has an exact conflict above 7/8 but K = 3,583,
+and it is normalized. The two points below lie on either side of the
+bound, both with W = o_p, f_prev = 0 and oz8 = 0, so f_p = oz = 0. Their
+fz follows from fz8 by the measurement scaling of section 3.6.
+
+=========== ===== ===== ===== ========== =========== ===== ==============================
+Point       o_p   fz8   fz    x          x / 4,095^2 K     Result
+=========== ===== ===== ===== ========== =========== ===== ==============================
+Above       4,080 224   3,598 14,679,840 0.87541     3,584 reset cell, where the frozen
+                                                           design wrote 0x00068F7E with
+                                                           F = 3,981 and added 3,966
+In window   4,025 227   3,646 14,675,150 0.87513     3,583 normalized, record 0x001EFDC7,
+                                                           F = 3,589, adds 3,527 to S_k
+=========== ===== ===== ===== ========== =========== ===== ==============================
+
+13.2 Reset cell
+---------------
+
+The results of a reset cell are listed below.
+
+=============== ======================================================================
+Result          Value in a reset cell
+=============== ======================================================================
+record          o' = 0, f' = 0 and q = 0, so {q, f', o'} is 0x00000000 (section 2.2)
+``cm`` write    the zero record at the cell's bits of its word (section 2.3)
+mass flit       the same zero record at the cell's bits, and so in the records
+                section of the output tile (section 4.3)
+newborn mass    rho_b = 0
+persistent mass rho_p = 0
+weight factor   F = 0, with or without particles, written to the cell's counter
+stripe sum      the cell adds o' = 0 to S_k
+=============== ======================================================================
+
+The share q is forced to 0 so that the record of a reset cell is all zero.
+Its formula in section 3.6 gives more than 0 for o_p below 4,095 and
+p_birth above 0. The next tile that loads this record has f_prev = 0, and
+so f_p = 0 in the cell.
+
+13.3 Particles and births
+-------------------------
+
+In RESAMPLE (section 3.8) every particle of a reset cell has the mass 0
+whatever its weight, because F = 0, and the birth entry has the mass
+rho_b = 0 taken from the new record. The accumulator P does not grow over
+the cell, so the cell draws neither a particle nor a birth, and the birth
+count j does not advance. The particles keep their records in copy A and
+are walked as before, but none of them is drawn.
+
+13.4 Normalization
+------------------
+
+A reset cell adds 0 to S_k and so to T (section 3.7). D therefore does not
+fall, and a stripe below the quota limit of 1,024 draws at least as much
+for its mass. T is unchanged where the frozen design already gave the cell
+o' = 0, for example at o_p = 4,080, fz8 = 255 and f_p = oz = 0 (K = 4,080,
+frozen record 0x00EEE000). A stripe in which every cell resets sends
+S_k = 0 and receives Q_k = 0. It draws nothing, its count flit carries
+m_k = 0, UNLOAD sends no particle flit for it (section 3.9), and its 512
+mass flits are zero. When every cell of the tile resets, T is 0 and D,
+w_u and every Q_k are 0 as section 3.7 states.
+
+13.5 Full conflict
+------------------
+
+Full conflict (K = 4,095) meets the compare and is a reset cell. K reaches
+4,095 only when x = 4,095^2. Because decay is 8 bits, f_p is at most
+(4,095 decay) >> 8, which is 4,079 for decay = 255. The route
+f_p = oz = 4,095 therefore does not occur, and full conflict requires
+o_p = fz = 4,095. The share formula then gives
+q = 0, and the frozen design wrote the same zero record with F = 0. Both
+designs agree on every full-conflict cell. A cell that is normalized has
+D_K = 4,095 - K of at least 512, so the case D_K = 0 of section 3.6 no
+longer decides a result.
+
+13.6 Cases
+----------
+
+The frozen design normalized every cell with K below 4,095 and reset
+only at K = 4,095. The cases below give the difference at the register
+reset values (decay = 230, p_birth = 8, section 6.2). With f_prev = 4,095,
+oz8 = 255 and fz8 = 0, section 3.6 gives oz = 4,095, fz = 0 and
+K = f_p = min(4,095 - W, 3,679), and such a cell resets exactly when W is
+at most 511. Each result gives the record, F and the cell's addition to
+S_k.
+
+================= ===================== ===== ========================== ===========
+Case              W, f_prev, oz8, fz8   K     Frozen design              Changed
+================= ===================== ===== ========================== ===========
+First above 7/8   511, 4,095, 255, 0    3,584 0x2E000FF6, 26,868, 4,086  0, 0, 0
+Last below 7/8    512, 4,095, 255, 0    3,583 0x2D000FF7, 26,952, 4,087  as frozen
+Full conflict     4,095, 0, 0, 255      4,095 0, 0, 0                    0, 0, 0
+No particles      0, 4,095, 255, 0      3,679 0xFF000FF5, 0, 4,085       0, 0, 0
+Stripe, occupied  256, 4,095, 255, 0    3,679 0x51000FF5, 44,688, 4,085  0, 0, 0
+Stripe, empty     0, 4,095, 255, 0      3,679 0xFF000FF5, 0, 4,085       0, 0, 0
+================= ===================== ===== ========================== ===========
+
+In the first case o_p = 511, f_p = 3,584 and u_p = 0, so K = 3,584,
+n_o = 510 and n_f = 0. The frozen design divided by D_K = 511 and wrote
+o' = 4,086, f' = 0 and q = 46, which give rho_b = 734, rho_p = 3,352 and
+F = 26,868. A single particle of weight 511 in that cell had the mass
+3,351 in RESAMPLE and now has 0. The cell without particles had the birth
+mass rho_b = 4,069 and now has none.
+
+The stripe case holds one particle of weight 256 in each of cells 0 to
+1,023 and none in cells 1,024 to 2,047, with the inputs above in every
+cell. Its S_k falls from 8,366,080 to 0. With the other three stripes at
+S_k = 1,000,000 each, T falls from 11,366,080 to 3,000,000, and the scale
+D of section 3.7 rises from 4,534 to 17,179. D is truncated, so
+Q_k = (S_k D) >> 24 gives 1,023 for each of the other stripes where the
+exact ratio would give 1,024. The quotas therefore change from 1,024 (held
+at the limit), 270, 270 and 270 to 0, 1,023, 1,023 and 1,023, and w_u from
+3,699 to 976.
+
+13.7 Implementation
+-------------------
+
+The change is confined to the record stage of ``dog_update``, where
+``conflict_mass`` and the quotient and share registers of each update lane
+meet the ``cm`` write port. With ``LANES`` = 1 (section 12.1) the stage
+has one lane. The compare of section 13.1 replaces the frozen compare with
+4,095 and drives the forcing of o' and f' that was already there, and
+eight AND gates force q. This is about ten new cells a lane. No register
+is added or renamed.
+
+F needs no forcing of its own. It is formed in ``dog_update_factor`` from
+the o' of the record stage after the forcing, so rho_b = rho_p = 0, the
+factor divider returns 0, and the counter word carries F = 0 to RESAMPLE
+through the counter write port as before. S_k and the mass flit also take
+o' and the record after the forcing.
+
+The compare reads only bits 11:9 of K. Synthesis therefore removes the
+flip-flops that carried bits 8:0 of K to the record stage, 9 in
+``conflict_mass`` and 117 in the tag of the occupied divider of
+``dog_update_lane``. They drive nothing in the changed design, so a layout
+change may also leave them in place. Synthesis of ``dog_update`` alone at
+``LANES`` = 1, mapped to the ASAP7 RVT cells at the slow corner, gives the
+counts below.
+
+=========== ======== ========== ==========
+Design      Cells    Flip-flops Area (um2)
+=========== ======== ========== ==========
+Frozen      21,849   5,459      3,310
+Changed     21,659   5,333      3,263
+=========== ======== ========== ==========
+
+The logic cells differ by 64, more than the change itself adds, because
+ABC maps the whole module afresh. The change, with the 126 flip-flops, is
+far below the limit of 3% of the partition's instances, which is about
+2,300 of the 77,251 cells of section 12.1. The compare is shallower than the 12-bit compare that it
+replaces, so the path from ``conflict_mass`` to the record registers gets
+no deeper. Its slack has not been measured yet and comes from the sign-off
+of the changed layout.
+
+13.8 Verification
+-----------------
+
+The changed design is checked by the directed bench runs below, on the
+bench and vectors of the changed model, besides the runs of section 11.2.
+
+=========================== ==============================================================
+Run                         Checks
+=========================== ==============================================================
+``test=conflict_threshold`` cells at K = 3,584 and K = 3,583 (the first two cases of
+                            section 13.6), the full-conflict case and the two points of
+                            section 13.1, with bit-exact records, F and S_k
+``test=conflict_cell``      a cell with particles and K above 7/8, in cell 0 of a stripe
+                            and in mid-stripe. Its particles get zero weight, the cell is
+                            not normalized, and it draws no particle and no birth
+``test=conflict_stripe``    the stripe case of section 13.6, with S_k = 0, Q_k = 0,
+                            m_k = 0, no particle flit, 512 zero mass flits, and the
+                            quotas, D and w_u that the other stripes receive
+``test=workload``           the sustained workload of section 11.2 on the changed design,
+                            bit-exact, with ``tile_cycles`` below the 9,500 cycles allowed
+                            at one lane (section 12.1)
+=========================== ==============================================================
