@@ -89,6 +89,7 @@ stripe-build:
 	$(MAKE) --no-print-directory stripe-floorplan
 	$(MAKE) --no-print-directory stripe-place
 	$(MAKE) --no-print-directory stripe-cts
+	$(MAKE) --no-print-directory stripe-hold
 	$(MAKE) --no-print-directory stripe-route
 	$(MAKE) --no-print-directory stripe-final
 

@@ -11,13 +11,16 @@ STRIPE_CI_ODB  := $(STRIPE_RESULTS)/3_3_place_gp.odb
 # line. DFFHQx4 has no scan twin.
 STRIPE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Thread count of every stage; results repeat at a fixed count
+STRIPE_CORES ?= 8
+
 STRIPE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(STRIPE_CONFIG) \
               WORK_HOME=$(STRIPE_WORK) \
-              NUM_CORES=8 \
+              NUM_CORES=$(STRIPE_CORES) \
               DONT_USE_CELLS="$(STRIPE_DONT_USE)"
 
-.PHONY: stripe-synth stripe-floorplan stripe-place stripe-report \
+.PHONY: stripe-synth stripe-floorplan stripe-place stripe-report stripe-hold stripe-grt \
         stripe-check-floorplan stripe-ci stripe-gui stripe-clean
 
 # ----------------------------------------------------------------------------
@@ -74,6 +77,24 @@ stripe-clean:
 stripe-cts:
 	cp flow/sdc/dog_stripe.sdc $(STRIPE_RESULTS)/3_place.sdc
 	$(STRIPE_MAKE) do-cts
+
+# Hold is repaired with both corners loaded after the tree and after
+# global routing, where the west inputs' minimum takes the fast corner's
+# d_ft. The slow corner's own d_ft is then checked in sessions of one
+# corner each: the slow session mends what is left at SS and lists the
+# nets near setup, the fast ones repair only off those nets, and the last
+# checks that no setup miss at SS passes a hold buffer (hold_repair.tcl).
+STRIPE_HOLD = $(STRIPE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_repair.tcl
+
+stripe-hold:
+	$(STRIPE_HOLD) CORNERS=slow SIGNOFF_MODE=func  RUN_LOG_NAME_STEM=4_3_hold_slow_func
+	$(STRIPE_HOLD) CORNERS=fast SIGNOFF_MODE=func  RUN_LOG_NAME_STEM=4_3_hold_fast_func
+	$(STRIPE_HOLD) CORNERS=fast SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=4_3_hold_fast_shift
+	$(STRIPE_HOLD) CORNERS=slow SIGNOFF_MODE=func  RUN_LOG_NAME_STEM=4_3_hold_check_func
+	$(STRIPE_HOLD) CORNERS=slow SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=4_3_hold_check_shift
+
+stripe-grt:
+	$(STRIPE_MAKE) do-5_1_grt
 
 stripe-route:
 	$(STRIPE_MAKE) do-route

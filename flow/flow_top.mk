@@ -81,7 +81,7 @@ top-cts:
 # both are loaded: the slow corner first, then the fast one with margin in
 # both modes, then a check at the slow corner that no setup miss passes a
 # hold buffer.
-TOP_HOLD = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_hold.tcl
+TOP_HOLD = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_repair.tcl
 
 top-hold:
 	$(TOP_HOLD) CORNERS=slow SIGNOFF_MODE=func  RUN_LOG_NAME_STEM=4_3_hold_slow_func

@@ -31,6 +31,7 @@ s7      dog_stripe   global route  -32.2       -1.37        +15.0      0        
 t5      dog_top      global route  -100.4      -2.27        +14.4      0        n/a    n/a
 t6      dog_top      hold (stop)   -102.7      n/a          +14.4      n/a      n/a    n/a
 s8      dog_stripe   global (stop) -52.6       n/a          +11.9      >0       n/a    n/a
+s9      dog_stripe   global (stop) -66.5       -17.8        +8.8       0        n/a    n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and

@@ -98,7 +98,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_repair.tcl
 
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 15
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block
+# alone, and the estimate at placement differs from the routed figure by a
+# few ps more.
+export HOLD_SLACK_MARGIN      = 10
 # Repair takes the worst tenth of the endpoints. After the tree, the worst
 # slack sits at clock gate enables, which the tree clocks early, and
 # repair of all 899 endpoints made no progress there in 20 minutes.
@@ -126,7 +129,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export CLOCK_GATES_TCL        = $(FLOW_SCRIPTS)/clock_gates.tcl
 export GATE_SINKS             = 64
 export GATE_SPAN_UM           = 25
-export GATE_CELL              = ICGx4_ASAP7_75t_L
+# SLVT gate: its enable setup is 36 ps at SS against the LVT gate's 44, and
+# the resampler's gate enables were run s9's worst paths.
+export GATE_CELL              = ICGx4_ASAP7_75t_SL
 export CLOCK_BALANCE_TCL      = $(FLOW_SCRIPTS)/clock_balance.tcl
 export BALANCE_TOLERANCE_PS   = 12
 export CTS_REPAIR_DESIGN      = 1
@@ -143,6 +148,7 @@ export SCAN_ENABLE_TCL        = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
 # ============================================================================
 
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_layers.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # Repair after global routing runs on the global route's parasitics; with

@@ -163,7 +163,7 @@ export CTS_REPAIR_DESIGN      = 1
 
 # With both corners loaded the forwarded clocks mix them, so the tree
 # step repairs setup only and hold is repaired in sessions of one corner
-# each (top_hold.tcl). Repair after global routing takes the slew of the
+# each (hold_repair.tcl). Repair after global routing takes the slew of the
 # logic nets.
 export REPAIR_AFTER_CTS       = -setup
 

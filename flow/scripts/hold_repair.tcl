@@ -1,5 +1,5 @@
 # ============================================================================
-# top_hold.tcl               Top hold repair at one corner and mode
+# hold_repair.tcl            Hold repair at one corner and mode (both levels)
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -13,13 +13,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # repairs, the slow corner checks and mends what is left there.
 set corner [string trim $::env(CORNERS)]
 if {$corner ni {fast slow}} {
-  utl::error FLW 971 "top_hold.tcl takes CORNERS=fast or CORNERS=slow, not '$corner'"
+  utl::error FLW 971 "hold_repair.tcl takes CORNERS=fast or CORNERS=slow, not '$corner'"
 }
 if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ni {func shift}} {
-  utl::error FLW 972 "top_hold.tcl needs SIGNOFF_MODE=func or SIGNOFF_MODE=shift"
+  utl::error FLW 972 "hold_repair.tcl needs SIGNOFF_MODE=func or SIGNOFF_MODE=shift"
 }
 set mode   $::env(SIGNOFF_MODE)
 set design $::env(RESULTS_DIR)/4_cts.odb
+
+# The partition's SDC takes the spine delay d_ft of the corner that sign-off
+# names; in a session of one corner the flow names it the same way, so that
+# the fast session repairs hold against the fast corner's d_ft alone.
+set ::env(SIGNOFF_CORNER) [dict get {slow SS fast FF} $corner]
 
 # ----------------------------------------------------------------------------
 # Libraries

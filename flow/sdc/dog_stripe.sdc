@@ -86,17 +86,21 @@ set spine_delays {
 
 # Sign-off times one corner a session and takes that corner's d_ft. The
 # flow loads both corners into one session, where an input delay holds for
-# all of them, so it takes the longest spine. A longer spine only tightens
-# the west input minimum and the east input maximum, so this value is safe
-# at every corner and costs extra hold delay at the fast corner alone.
+# both, so each bound takes the d_ft that binds it: the longest spine for
+# the east inputs' maximum and the spine check, the shortest for the west
+# inputs' minimum, since hold there binds at the fast corner. At the slow
+# corner that minimum is then short by the spine's spread, and the slow
+# session of make stripe-hold mends it with the slow corner's own d_ft.
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set spine_corner $::env(SIGNOFF_CORNER)
   if {![dict exists $spine_delays $spine_corner]} {
     error "dog_stripe.sdc: no spine delay for corner '$spine_corner' (known: [dict keys $spine_delays])"
   }
-  set spine_delay [dict get $spine_delays $spine_corner]
+  set spine_delay     [dict get $spine_delays $spine_corner]
+  set spine_delay_min $spine_delay
 } else {
-  set spine_delay [tcl::mathfunc::max {*}[dict values $spine_delays]]
+  set spine_delay     [tcl::mathfunc::max {*}[dict values $spine_delays]]
+  set spine_delay_min [tcl::mathfunc::min {*}[dict values $spine_delays]]
 }
 
 # Both neighbours run the same layout, so their registers see the clock
@@ -124,7 +128,7 @@ set west_outputs [get_ports {
 }]
 
 set_input_delay  {*}$west -max [expr {$output_max + $channel_wire}] $west_inputs
-set_input_delay  {*}$west -min [expr {$output_min - $spine_delay}]  $west_inputs
+set_input_delay  {*}$west -min [expr {$output_min - $spine_delay_min}] $west_inputs
 set_output_delay {*}$west -max [expr {$period - $output_max}]       $west_outputs
 set_output_delay {*}$west -min [expr {-$output_min}]                $west_outputs
 
