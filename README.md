@@ -128,11 +128,11 @@ read_slang, Verilator, Icarus Verilog, Python 3, rumur (Debian package, for
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model checks, vector regeneration check, design file list, `signoff run --only lock,design,bench,coverage,mutants`, the partition through global placement with its flow and floorplan checks, and `signoff run --early` on both levels |
+| `make -j 8 test` | the CI test (`.ci/run`; each step's log in `build/ci/`): model checks, vector regeneration check, design file list, `signoff run --only lock,design,bench,coverage,mutants`, the partition through global placement with its flow and floorplan checks, and `signoff run --early` on both levels |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` at both levels, the project's own checks and the hand-off views (hours) |
 | `make model` | the two Murphi models (outside CI) |
 | `make vectors` | regenerates the generated cases in `tests/cases` from the model |
-| `make stripe-synth stripe-floorplan stripe-place stripe-cts stripe-route stripe-final` | the partition flow, each stage restarting from the saved database |
+| `make stripe-synth stripe-floorplan stripe-place stripe-cts stripe-hold stripe-route stripe-final` | the partition flow, each stage restarting from the saved database; `stripe-hold` checks and mends hold one corner a session |
 | `make top-abstract top-place top-cts top-hold top-grt top-route top-final` | the top-level flow, on the partition's views; `top-hold` repairs hold one corner a session |
 | `make reset-sim latency-check layout-check ir-check` | the project's checks: four-state reset simulation, register latencies, utilization, channels and SLVT share, IR drop split |
 | `make flat-timing` | flat timing of both levels with extracted parasitics at SS and FF in both modes |
