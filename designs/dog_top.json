@@ -21,6 +21,7 @@
     "rtl/stripe/dog_prefix_adder.sv",
     "rtl/stripe/dog_resample.sv",
     "rtl/stripe/dog_rng_bank.sv",
+    "rtl/stripe/dog_scale_product.sv",
     "rtl/stripe/dog_scatter.sv",
     "rtl/stripe/dog_sequencer.sv",
     "rtl/stripe/dog_sort_counter.sv",

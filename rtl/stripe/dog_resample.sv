@@ -106,6 +106,25 @@ module dog_resample
     end
   end
 
+  // Stored count
+  // The count is fixed from the end of PREDICT until RESAMPLE ends, so it is
+  // taken at the start. The sum behind the port, in series with the window
+  // compares, missed setup at stage 1 by 48.2 ps at SS after the clock tree.
+  logic [10:0]  particle_count_q;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      particle_count_q <= particle_count;
+    end
+  end
+
+  // Capture check
+  always_ff @(posedge clk) begin
+    if (!rst && active_q && particle_count != particle_count_q) begin
+      assert (0) else $error("dog_resample: stored count changed during RESAMPLE");
+    end
+  end
+
   // ==========================================================================
   // Particle prefetch
   // ==========================================================================
@@ -131,7 +150,7 @@ module dog_resample
   assign particle_reach   = walk_slot_q + 11'(PARTICLE_SLOTS);
   assign particle_run     = particle_issued_q + 11'd4;
   assign particle_ahead   = particle_reach - particle_issued_q;
-  assign particle_left    = particle_count - particle_issued_q;
+  assign particle_left    = particle_count_q - particle_issued_q;
   assign issued_word_next = particle_issued_q[10:2] + 9'd1;
 
   // Bank b takes the slot that lies (b - issued) mod 4 ahead of the issue
@@ -150,12 +169,12 @@ module dog_resample
   always_comb begin
     if (!active_q) begin
       particle_issued_next = particle_issued_q;
-    end else if (particle_run <= particle_reach && particle_run <= particle_count) begin
+    end else if (particle_run <= particle_reach && particle_run <= particle_count_q) begin
       particle_issued_next = particle_run;
-    end else if (particle_reach <= particle_count) begin
+    end else if (particle_reach <= particle_count_q) begin
       particle_issued_next = particle_reach;
     end else begin
-      particle_issued_next = particle_count;
+      particle_issued_next = particle_count_q;
     end
   end
 
@@ -326,7 +345,7 @@ module dog_resample
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       window_slot[i]     = walk_slot_q + 11'(i);
-      window_live[i]     = window_slot[i] < particle_count;
+      window_live[i]     = window_slot[i] < particle_count_q;
       window_particle[i] = particle_q[window_slot[i][PARTICLE_INDEX-1:0]];
       window_cell[i]     = {1'b0, window_particle[i][P_Y_LSB + 7 +: 6], window_particle[i][P_X_LSB + 7 +: 5]};
       cell_ahead[i]      = walk_cell_q + 12'(i);
@@ -379,7 +398,7 @@ module dog_resample
 
   assign window_end      = walk_slot_q + 11'(ENTRIES - 1);
   assign cell_end_word   = 10'((walk_cell_q + 12'(ENTRIES - 1)) >> 2);
-  assign particles_ready = particle_loaded_q == particle_count || window_end < particle_loaded_q;
+  assign particles_ready = particle_loaded_q == particle_count_q || window_end < particle_loaded_q;
   assign cells_ready     = cell_loaded_q == 10'(WORDS) || cell_end_word < cell_loaded_q;
   assign walk_finished   = walk_cell_q >= 12'(CELLS);
   assign walk_ready      = active_q
@@ -491,10 +510,13 @@ module dog_resample
 
   logic [ENTRIES-1:0][35:0]         scaled;
 
-  always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      scaled[k] = s2_mass_q[k] * scale_q;
-    end
+  // Scale products
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_scale
+    dog_scale_product u_product (
+      .mass    (s2_mass_q[k]),
+      .scale   (scale_q),
+      .product (scaled[k])
+    );
   end
 
   // Stage 3: scaled masses
@@ -622,6 +644,14 @@ module dog_resample
   logic [14:0]                      step_draws;
   logic [14:0]                      base_q;
   logic [10:0]                      drawn_q;
+  logic [17:0]                      base_inverse;
+  logic [17:0]                      bound_row_sum;
+  logic [17:0]                      bound_row_carry;
+  logic [13:0]                      drawn_inverse;
+  logic [13:0]                      quota_row_sum;
+  logic [13:0]                      quota_row_carry;
+  logic                             bound_left;
+  logic                             quota_left;
   logic                             expand_last;
   logic [LANES-1:0]                 draw_valid;
   logic [LANES-1:0][14:0]           draw_index;
@@ -636,9 +666,51 @@ module dog_resample
   logic [LANE_WIDTH:0]              draw_total;
   logic                             draws_done;
 
-  assign step_draws  = s4_bound_q[ENTRIES-1];
-  assign expand_last = 16'(base_q) + 16'(LANES) >= 16'(step_draws)
-                    || 12'(drawn_q) + 12'(LANES) >= 12'(quota_q);
+  assign step_draws = s4_bound_q[ENTRIES-1];
+
+  // Last draw of a step
+  // Each compare is the carry into the top bit of a prefix adder, because
+  // the ripple compare that synthesis made from base_q missed setup at the
+  // pipeline gate's enable by 66.5 ps, and through the queue shift at
+  // queue_share_q by 39.0 ps, at SS after the clock tree. Over n-bit x and
+  // y, the sum x + ~y + 2^n - LANES reaches 2^(n+1) exactly when
+  // x > y + LANES. bound_left thus means step_draws > base_q + LANES, and
+  // quota_left means quota_q > drawn_q + LANES. One carry-save row takes
+  // the constant.
+  localparam logic [17:0] BOUND_OFFSET = 18'((1 << 16) - LANES);
+  localparam logic [13:0] QUOTA_OFFSET = 14'((1 << 12) - LANES);
+
+  assign base_inverse    = {2'b00, ~16'(base_q)};
+  assign bound_row_sum   = 18'(step_draws) ^ base_inverse ^ BOUND_OFFSET;
+  assign bound_row_carry = ((18'(step_draws) & base_inverse)
+                          | (18'(step_draws) & BOUND_OFFSET)
+                          | (base_inverse & BOUND_OFFSET)) << 1;
+
+  assign drawn_inverse   = {2'b00, ~12'(drawn_q)};
+  assign quota_row_sum   = 14'(quota_q) ^ drawn_inverse ^ QUOTA_OFFSET;
+  assign quota_row_carry = ((14'(quota_q) & drawn_inverse)
+                          | (14'(quota_q) & QUOTA_OFFSET)
+                          | (drawn_inverse & QUOTA_OFFSET)) << 1;
+
+  dog_prefix_adder #(
+    .WIDTH (18),
+    .FIRST (17)
+  ) u_bound_compare (
+    .augend (bound_row_sum),
+    .addend (bound_row_carry),
+    .sum    (bound_left)
+  );
+
+  dog_prefix_adder #(
+    .WIDTH (14),
+    .FIRST (13)
+  ) u_quota_compare (
+    .augend (quota_row_sum),
+    .addend (quota_row_carry),
+    .sum    (quota_left)
+  );
+
+  assign expand_last = !bound_left || !quota_left;
   assign advance     = !s4_valid_q || expand_last;
 
   always_ff @(posedge clk) begin

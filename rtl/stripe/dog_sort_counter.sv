@@ -401,7 +401,16 @@ module dog_sort_counter
   end
 
   // Stage 3: sums inside each bank's word
+  // The total of the four counters goes through two carry-save rows and a
+  // prefix adder, because the adders that synthesis made of it missed setup
+  // at the total registers by 53.6 ps at SS after the clock tree. The sum is
+  // taken modulo 2^11, as before.
   for (genvar b = 0; b < 4; b++) begin : g_partial
+    logic [SUM_WIDTH-1:0] three_sum;
+    logic [SUM_WIDTH-1:0] three_carry;
+    logic [SUM_WIDTH-1:0] four_sum;
+    logic [SUM_WIDTH-1:0] four_carry;
+
     for (genvar i = 0; i < 4; i++) begin : g_counter
       assign bank_counter[b][i] = bank_read_data[b][16*i +: SUM_WIDTH];
     end
@@ -409,7 +418,23 @@ module dog_sort_counter
     assign partial_next[b][1] = bank_counter[b][0];
     assign partial_next[b][2] = bank_counter[b][0] + bank_counter[b][1];
     assign partial_next[b][3] = partial_next[b][2] + bank_counter[b][2];
-    assign total_next[b]      = partial_next[b][2] + (bank_counter[b][2] + bank_counter[b][3]);
+
+    assign three_sum   = bank_counter[b][0] ^ bank_counter[b][1] ^ bank_counter[b][2];
+    assign three_carry = ((bank_counter[b][0] & bank_counter[b][1])
+                        | (bank_counter[b][0] & bank_counter[b][2])
+                        | (bank_counter[b][1] & bank_counter[b][2])) << 1;
+    assign four_sum    = three_sum ^ three_carry ^ bank_counter[b][3];
+    assign four_carry  = ((three_sum & three_carry)
+                        | (three_sum & bank_counter[b][3])
+                        | (three_carry & bank_counter[b][3])) << 1;
+
+    dog_prefix_adder #(
+      .WIDTH (SUM_WIDTH)
+    ) u_total (
+      .augend (four_sum),
+      .addend (four_carry),
+      .sum    (total_next[b])
+    );
   end
 
   always_ff @(posedge prefix_clk) begin
