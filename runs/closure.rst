@@ -101,6 +101,30 @@ The hold buffers left sit mostly on functional paths between leaves,
 which the hold margin of 15 ps and the 5% derates on the non-common
 clock path call for.
 
+Partition hold by corner (runs s9, s10). Run s8 repaired hold with both
+corners loaded while the west inputs' minimum took the slow corner's d_ft
+at both, and placed 12,831 hold buffers, crowded at the west pin edge
+where its global route did not converge. Run s9 repaired hold in
+sessions of one corner each with that corner's d_ft: 3,755 cells, but 163
+setup misses at SS passed ``HB4xp67`` delay cells that the fast session
+had put on paths with more than the 60 ps guard of slack (the cell gives
+75 to 130 ps at SS). Run s10 repairs hold with both corners loaded, so
+that repair sees setup at SS, with the fast corner's d_ft at the west
+minimum; the one-corner sessions then found nothing to mend at SS and no
+miss through a hold cell.
+
+=============================== ============ ============ ============
+Figure (flow, after the tree)   Run s8       Run s9       Run s10
+=============================== ============ ============ ============
+Hold cells                      12,831       3,755        8,117
+Hold at FF                      +11.9 ps     +8.8 ps      +9.7 ps
+SS setup misses through hold    n/a          163          0
+Global route overflow           not conv.    0            0
+=============================== ============ ============ ============
+
+Run s11 frees the HB delay cells for the repair with both corners, since
+each replaces several BUFx2.
+
 3. Spine and budgets
 ====================
 
@@ -145,7 +169,7 @@ partition's equivalence with ``w_scan_en`` and ``w_test_mode`` at 0
 proves safe, and shift times it in full.
 
 Hold. A session with both corners mixes them on the forwarded clocks, so
-hold is repaired in sessions of one corner each (``top_hold.tcl``): the
+hold is repaired in sessions of one corner each (``hold_repair.tcl``): the
 slow corner first, then the fast one with the flow's margin in both
 modes, then a slow-corner check that no setup miss passes a hold buffer.
 On the clocked top of run t4, repair at the fast corner alone left 891
@@ -157,6 +181,17 @@ slow check stopped the stage, as it must. The fast session now holds
 untouched every net within 60 ps of setup at SS, which the slow session
 lists; on a copy of run t6's clocked top the check then passed (FF hold
 -5.6 ps at one endpoint, no SS miss through a hold buffer).
+
+Partition scan outputs (run t7). On run s10's clocked views the top's
+worst setup paths in func at global route were scan inputs of the
+up-channel receivers fed by the partitions' scan outputs, which leave the
+partitions' lockup latches half a period late (-102.9 ps from
+``u_stripe0/w_scan_out[0]``, 13 endpoints). Outside shift no scan flop
+selects its scan input, so setup through the partitions' scan outputs is
+now timed in shift alone, as it was for the partitions' scan inputs. The
+same database then reads -0.98 ps at five loader bits (TNS -2.6 ps).
+Run t7's guarded hold sessions left two endpoints at -7.1 ps at FF and
+none of SS setup through a hold cell.
 
 5. Top power grid
 =================
@@ -182,6 +217,30 @@ Run s8, with 12,831 hold buffers and 2,329 delay buffers in the tree,
 did not converge in global routing (three rounds of extra iterations,
 stopped), so the cell count that hold and balance add is now a routing
 limit as well as a utilization one.
+
+Route capacity by layer (runs s9, s10). Global routing now reserves
+0.50 of M2 and 0.35 of M3 against 0.10 of M5 and M6. Run s9's global
+route converged with M2's demand down from 288,953 to 223,180 and M5's up
+from 147,426 to 204,229. Run s10's first detailed-route iteration stood
+at 11,751 violations at 90% after 43 minutes at 10 threads, against
+14,474 at 90% after 46 minutes at 11 threads in run s7. The kernel ended
+it at 33.2 GB when other jobs started beside it, so no complete route
+exists yet. Repair after global routing is now skipped: in run s10 it
+placed 627 hold buffers at SRAM inputs and its incremental route ended
+in congestion.
+
+Gate enables and arithmetic cones (runs s9, s10). After the designed
+tree the worst setup paths were the resampler's gate enables (-66.5 ps in
+run s9: a gate is clocked 75 to 108 ps before its registers, and the
+ICG's enable setup is 44 ps at SS) and ripple arithmetic cones in the
+resampler and the counter bank (-39 to -54 ps). Run s10 took SLVT gates
+(-46.7 ps). The RTL now computes ``expand_last`` and the counter bank's
+total through prefix adders, captures the stored particle count at the
+start of RESAMPLE, and forms the mass product in a kept carry-save module
+(``dog_scale_product``). With ideal clocks at SS the five classes moved
+from 231.6, 87.4, 156.6, 89.2 and 99.9 ps of slack to 410.5, 387.1, (no
+path), 159.6 and 262.7 ps. ABC now maps to 850 ps, since the tree eats
+the difference. Run s11 carries both.
 
 7. Tests and proofs
 ===================

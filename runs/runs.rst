@@ -32,6 +32,8 @@ t5      dog_top      global route  -100.4      -2.27        +14.4      0        
 t6      dog_top      hold (stop)   -102.7      n/a          +14.4      n/a      n/a    n/a
 s8      dog_stripe   global (stop) -52.6       n/a          +11.9      >0       n/a    n/a
 s9      dog_stripe   global (stop) -66.5       -17.8        +8.8       0        n/a    n/a
+s10     dog_stripe   detail (kill) -46.7       n/a          +9.7       0        n/a    n/a
+t7      dog_top      global route  -0.98       -0.003       -7.1       0        n/a    n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and

@@ -29,7 +29,10 @@ export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 937.5
+# ABC maps every cone to this period. The tree clocks a gate up to 108 ps
+# ahead of its registers and setup has 28 ps of uncertainty, so cones
+# mapped to the full 937.5 ps missed after the tree (run s9).
+export ABC_CLOCK_PERIOD_IN_PS = 850
 
 # ============================================================================
 # Macros
@@ -135,6 +138,7 @@ export GATE_CELL              = ICGx4_ASAP7_75t_SL
 export CLOCK_BALANCE_TCL      = $(FLOW_SCRIPTS)/clock_balance.tcl
 export BALANCE_TOLERANCE_PS   = 12
 export CTS_REPAIR_DESIGN      = 1
+export HOLD_DELAY_CELLS       = */HB*xp67_ASAP7_75t_*
 
 # Scan segments are reordered by clock leaf once the tree exists; a change
 # of leaf counts as 20 um a tree level between the two leaves. The scan
@@ -149,7 +153,10 @@ export SCAN_ENABLE_TCL        = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
 
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_layers.tcl
+
+# No repair after global routing. In run s10 it placed 627 hold buffers
+# at SRAM pins and its incremental route ended in congestion (GRT-0116).
+# What the routed layout misses is mended by a scripted stage on it.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS   = 1
 
-# Repair after global routing runs on the global route's parasitics; with
-# the scan order by leaf few scan hold paths are left for it.

@@ -117,6 +117,14 @@ report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
 
+# The platform bars the HB delay cells with every *xp* cell. Hold repair
+# here sees setup at both corners, so a delay cell goes only where SS setup
+# allows it, and one covers what takes several BUFx2 (7,660 hold buffers
+# in run s10).
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+
 # A level may restrict repair to setup (REPAIR_AFTER_CTS = -setup)
 if {[info exists ::env(REPAIR_AFTER_CTS)]} {
   repair_timing_helper {*}$::env(REPAIR_AFTER_CTS)

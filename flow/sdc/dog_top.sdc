@@ -145,6 +145,16 @@ if {$mode ne "shift" && [llength [get_cells -quiet {scan_chain*_lockup}]]} {
                                         u_stripe1/e_scan_in[*] u_stripe2/e_scan_in[*]}]
 }
 
+# The partitions' segments end in their own lockup latches, so their scan
+# outputs also move half a period late and reach the scan inputs of the
+# top's chain flops. For the same reason only shift times their setup. Run
+# t7 timed them in the flow at the functional clock (-102.9 ps from
+# u_stripe0/w_scan_out[0] to a receiver flop's SI).
+if {$mode ne "shift" && [llength [get_cells -quiet {scan_chain*_lockup}]]} {
+  set_false_path -setup -through [get_pins {u_stripe*/w_scan_out[*] u_stripe0/e_scan_out[*]
+                                             u_stripe1/e_scan_out[*] u_stripe2/e_scan_out[*]}]
+}
+
 # The loopback at the east edge of u_stripe3 (its e_scan_out to its own
 # e_scan_in) is the only path inside clk_fwd2, and a false path would leave
 # that clock nothing timed inside it. In func its value is held instead,
