@@ -192,16 +192,7 @@ own-checks: reset-sim latency-check layout-check ir-check flat-timing scan-sim-s
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
-
-handoff:
-	mkdir -p $(HANDOFF)/dog_stripe $(HANDOFF)/dog_top
-	cp $(STRIPE_RESULTS)/6_final.gds $(STRIPE_RESULTS)/6_final.v $(STRIPE_RESULTS)/6_final.spef $(HANDOFF)/dog_stripe/
-	cp $(TOP_ABSTRACT)/dog_stripe.lef $(TOP_ABSTRACT_VIEWS) $(HANDOFF)/dog_stripe/
-	cp flow/sdc/dog_stripe.sdc $(HANDOFF)/dog_stripe/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/dog_top/
-	cp flow/sdc/dog_top.sdc $(HANDOFF)/dog_top/
-	@ls -l $(HANDOFF)/dog_stripe $(HANDOFF)/dog_top
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
