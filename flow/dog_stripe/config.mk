@@ -139,6 +139,10 @@ export CLOCK_BALANCE_TCL      = $(FLOW_SCRIPTS)/clock_balance.tcl
 export BALANCE_TOLERANCE_PS   = 12
 export CTS_REPAIR_DESIGN      = 1
 export HOLD_DELAY_CELLS       = */HB*xp67_ASAP7_75t_*
+# The fast hold session keeps off nets this close to setup at SS. HB4xp67
+# gives 38 to 62 ps at FF and 75 to 130 ps at SS, and with a 60 ps guard
+# one such cell put a path of run s11 30.7 ps under setup at SS.
+export HOLD_SETUP_GUARD_PS    = 150
 
 # Scan segments are reordered by clock leaf once the tree exists; a change
 # of leaf counts as 20 um a tree level between the two leaves. The scan
