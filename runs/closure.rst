@@ -242,6 +242,14 @@ from 231.6, 87.4, 156.6, 89.2 and 99.9 ps of slack to 410.5, 387.1, (no
 path), 159.6 and 262.7 ps. ABC now maps to 850 ps, since the tree eats
 the difference. Run s11 carries both.
 
+Run s11 on the new RTL and settings met setup and hold after the tree
+and the hold sessions (flow, estimated parasitics): +9.5 ps in func and
++17.8 ps in shift at SS, hold +1.4 ps at SS and +0.8 ps at FF, with 3,932
+hold cells (3,904 of them HB delay cells) against run s10's 8,117. At
+global route, without repair, it reads -33.0 ps on 554 endpoints (run
+s10: -65.2 ps on 1,682), the worst in the resampler's record and queue
+cones, which the RTL change did not touch.
+
 7. Tests and proofs
 ===================
 

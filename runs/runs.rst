@@ -34,6 +34,7 @@ s8      dog_stripe   global (stop) -52.6       n/a          +11.9      >0       
 s9      dog_stripe   global (stop) -66.5       -17.8        +8.8       0        n/a    n/a
 s10     dog_stripe   detail (kill) -46.7       n/a          +9.7       0        n/a    n/a
 t7      dog_top      global route  -0.98       -0.003       -7.1       0        n/a    n/a
+s11     dog_stripe   global route  -33.0       -7.89        +0.8       0        n/a    n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -43,3 +44,8 @@ Run t5's worst setup paths are scan inputs, which the flow mode times at
 the functional clock, and its hold is that of the one-corner sessions.
 The classes of violation and their fixes across these runs are in the
 closure record.
+
+From run s9 on, WNS and TNS are at global route on its parasitics where a
+run reached it (s9 and s10: after the tree), and hold is the fast corner's after
+the hold sessions. Run s10's detailed route was ended by the kernel in
+its first iteration.

@@ -21,14 +21,22 @@ route is `runs/pictures/stripe_s7_grt.png`.
 The design is not signed off. Both levels went from the RTL to GDS in a
 first full pass (runs s6 and t4) and through a whole `signoff run` each:
 the partition's verdict was SIGNOFF OPEN and the top's SIGNOFF FAIL (its
-drop, then fed from one die edge). The closure pass that followed (runs
-s7 and t5, `runs/closure.rst`) changed the RTL where a report gave the
-reason (the sequencer's release of copy A for the tile time, the
-loader's select by queue, the resampler's bound adders), designed the
-partition's clock tree and scan order, took the measured spine delay into
-the budgets and rebuilt the top's grid and hold flow. Its layouts reach
-global routing; no layout of this pass has been routed to completion or
-signed off yet. Every known miss stands in `signoff/pending`.
+drop, then fed from one die edge). The closure pass that followed
+(`runs/closure.rst`) changed the RTL where a report gave the reason,
+designed the partition's clock tree and scan order, took the measured
+spine delay into the budgets, and rebuilt the top's grid and hold flow.
+Its latest partition, run s11, meets setup and hold at SS and FF after
+the tree and the hold sessions (flow figures, estimated parasitics) and
+reaches global routing without overflow; the top, run t7, reaches global
+routing on the clocked views of run s10. No layout of this pass has been
+routed to completion or signed off yet. Every known miss stands in
+`signoff/pending`.
+
+The late change (a cell whose conflict exceeds 7/8 resets to unknown) is
+specified in plan section 13, reviewed (`doc/design_review.rst`, R17 to
+R25), and kept as patches in `eco/`, with which the bench, coverage and
+mutants pass on the changed design. Its layout ECO waits for a routed
+partition.
 
 The table gives each target against the latest measured result and the
 run that produced it. Sign-off figures are those of the first whole runs
@@ -38,18 +46,18 @@ corner with estimated parasitics (hold at the fast corner).
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (22 passed; open: routing, drc, lvs, slack, electrical) | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | sign-off runs on s6 and t4 |
-| Setup at SS, func | no negative slack | sign-off -162.6 ps (1,442 endpoints); flow after global route -32.2 ps (531 endpoints, resampler bound sum, since rebuilt in the RTL) | sign-off -187.3 ps (loader select, since rebuilt in the RTL); flow after global route -100.4 ps (264 endpoints), the worst at scan inputs, which the flow mode times at the functional clock | s6, t4 sign-off; s7, t5 flow |
-| Hold at SS / FF | no negative slack | sign-off -89.0 / -64.2 ps; flow after repair +15.0 ps at FF | sign-off -128.5 / -92.2 ps; flow after one-corner sessions +16.2 / +14.4 ps | s6, t4 sign-off; s7, t5 flow |
+| Setup at SS, func | no negative slack | sign-off -162.6 ps (1,442 endpoints, s6); flow +9.5 ps after the tree and hold sessions, -33.0 ps (554 endpoints) at global route without repair (s11) | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); flow at global route -0.98 ps at five loader bits (t7, on s10's clocked views) | s6, t4 sign-off; s11, t7 flow |
+| Hold at SS / FF | no negative slack | sign-off -89.0 / -64.2 ps (s6); flow after the hold sessions +1.4 / +0.8 ps with 3,932 hold cells (s11) | sign-off -128.5 / -92.2 ps (t4); flow after the hold sessions +4.2 ps at SS, -7.1 ps at FF on two endpoints (t7) | s6, t4 sign-off; s11, t7 flow |
 | Flat timing, both levels | no negative slack | func: setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift: hold -73.9 ps (SS) and -49.1 ps (FF) | | `make flat-timing` on s6 and t4 |
-| Partition utilization | 52% | 55.8% routed (s6); 55% after the tree with 9,355 hold buffers (s7) | | s6, s7 |
+| Partition utilization | 52% | 55.8% routed (s6); not measured by `make layout-check` on s11 (std-cell area 14,167 um2 at global route, s10: 14,388) | | s6, s11 |
 | Channels | at most 12 um | | 10.0 um, 9.99 um to the top region | `make layout-check` on t4 |
 | SLVT share | at most 32% | 7.11% (s6 routed), 8.2% placed (s7) | 14.58% | `make layout-check` on s6, t4 |
 | Static IR drop | 3% a rail, shared by the levels | 0.76% (5.3 mV) | 0.744% VDD, 0.820% VSS with the new grid and an assumed bump feed (the command's drop check on t4 with only the grid rebuilt); summed 1.492% and 1.578% | sign-off; `make ir-check` on that trial |
 | Power at TT | | 126.2 mW (SRAMs 95.6 mW) | 540.7 mW, of which the four partitions and two SRAMs take 526.6 mW | sign-off, workload run |
 | DRC | none beyond a stock block's | 229 markers in 12 rules on 92 of 460 windows | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s6, t4 |
-| Router violations | none | 15,542 (s6); 27,570 after one iteration of s7 | 17,334 (t4) | sign-off; s7 router |
+| Router violations | none | 15,542 (s6); 11,751 at 90% of the first iteration of s10, which the kernel ended at 33.2 GB | 17,334 (t4) | sign-off; s10 router |
 | Spine delay d_ft | taken by the budgets at each corner | 136.1 ps SS, 106.2 ps TT, 88.1 ps FF (views of s7's tree) | u_stripe0 clocked 145.8 ps after the channel registers (t5) | s7, t5 |
-| Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 77,082 at synthesis (s7) | 52,445 at synthesis (t5) | flow synthesis; sign-off size passes |
+| Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 79,262 at synthesis, 98,397 instances after the tree (s11) | 52,445 at synthesis (t5) | flow synthesis; sign-off size passes |
 | Tile time | 9,500 cycles at one lane | | 8,944 | bench `test=workload` |
 | Latency top to partition | at most 6 cycles | | 4 to `u_stripe3` | `make latency-check` |
 | Latency between partitions | at most 4 cycles | 1 | | `make latency-check` |
@@ -68,32 +76,28 @@ feed; hold at the top in one-corner sessions; the tile time (8,944
 cycles); the bench assertion and proof behind the false path to the
 partitions' scan inputs; the project's checks with their bad inputs.
 
-Open: a complete detailed route at both levels, and with it DRC, LVS and
-the sign-off of any layout of this pass; the partition's utilization
-(55% after the tree); the partition's hold repair one corner a session,
-since the flow's slow-corner d_ft cost run s8 3,476 extra hold buffers;
-the clock gate enables of run s8 (-52.6 ps after the tree); a top built
-with the guarded hold sessions (run t6's fast session put two hold
-buffers on nets carrying 949 setup misses at SS; the guard is tested on
-a copy of its clocked database only); flat timing of routed layouts of this pass; the
-top's port skew (2 registers in t4) and its clock slew, to be read again
-on a routed top. Each known miss stands in `signoff/pending`.
+Open: a complete detailed route at both levels (run s11 routes next; run
+s10's first iteration was ended by the kernel), and with it DRC, LVS and
+the sign-off of any layout of this pass; a scripted repair stage on the
+routed partition for what global route still misses (-33.0 ps on s11);
+the top built on the routed partition's views, and its two FF hold
+endpoints (-7.1 ps, t7); flat timing of routed layouts of this pass; the
+top's port skew and clock slew on a routed top; the layout ECO of the
+late change, its sign-off configurations and release 1.0. Each known miss
+stands in `signoff/pending`.
 
 Weaknesses found and not yet answered:
 
-- Detailed routing of the partition leaves about 27,500 violations after
-  its first iteration, mostly M2 end-of-line keep-outs and shorts in the
-  densest centre band of the placement, and a complete route takes longer
-  than one pass (s6, s7).
-- Run s8 (12,831 hold buffers, 2,329 delay buffers in the tree) did not
-  converge in global routing, so the cells that hold repair and the
-  balance add now limit routing as well as utilization.
-- Most of the 9,355 hold buffers of run s7 sit on functional paths
-  between leaves, where the flow's hold margin of 15 ps and the 5%
-  derates on the non-common clock path call for them.
-- The flow takes the slow corner's d_ft for both corners, which costs
-  about 3,400 hold buffers at the west inputs against 875 with the fast
-  corner's figure (estimate on s7's clocked copy).
+- Detailed routing of the partition is long: the first iteration takes
+  about 55 minutes at 10 threads and 33 GB (run s10: 11,751 violations at
+  90%, against 14,474 in run s7 before the layer capacities changed), so
+  a complete route needs the machine to itself for hours.
+- The fast hold session keeps off every net within 150 ps of setup at
+  SS, so the fast corner ends at +0.8 ps rather than the 10 ps margin on
+  run s11; routed parasitics may take that back.
+- Survivor 11 of the top's mutant draw sits in the prefix adder of the
+  new kept product (`dog_scale_product`), and the product's equivalence
+  to `*` rests on 28.4 million simulated vectors, not a proof.
 - The SDC's check of the spine against d_ft (an output delay on `e_clk`)
   finds no path while `clk_fwd` is defined there, so nothing compares the
   views' d_ft with the SDC's table.
