@@ -86,7 +86,7 @@
       "+test=overflow",
       "+test=alternation",
       "+test=births",
-      "+test=exits",
+      "+test=exits +also=scale",
       "+test=ring",
       "+test=reset_clk",
       "+test=reset_ring",

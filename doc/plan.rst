@@ -948,6 +948,9 @@ births         0    no particles, two measured objects and a free row
                2    no particles, every cell measured occupied, so the unit weight
                     is held at 4,095
 exits          0    particles placed exactly on every edge, corner and stripe boundary
+scale          0    no particles, eight empty cells a stripe measured occupied, so
+                    every entry is a birth of large mass at D = 668,304 and each
+                    product of the resampler's scale stage carries into bit 29
 ============== ==== ==================================================================
 
 11.2 Testbench
@@ -976,7 +979,8 @@ Run                 Case         Checks
                                  shows the 2,048 discards of tile 3, R12
 ``alternation``     alternation  30% stalls on both streams, R4, R5
 ``births``          births       R13
-``exits``           exits        R14
+``exits``           exits, then  R14; then the carry into bit 29 of the scale product
+                    scale        (``+also=scale``)
 ``ring``            leavers      register map and reset values, read-only and
                                  unmapped addresses, packets for another node or
                                  with another command, a packet of nine bytes,

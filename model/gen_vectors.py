@@ -422,6 +422,26 @@ def check_exits(results):
     assert flags.count(1) == 4 and flags.count(2) == 5 and flags.count(0) == 10
 
 
+def scale(rng, config, lanes):
+    tile = Tile()
+
+    # Eight empty cells a stripe, measured occupied
+    # Each cell holds only its birth entry, and the stripe sums give
+    # D = 668,304. In every product m D of these masses, the carry into bit 29
+    # of the scale product's prefix adder depends on the group propagate of
+    # bits 21 to 28. The cells alternate between the two entries of a step.
+    for k in range(STRIPES):
+        for position, occ in enumerate((251, 250, 201, 200, 150, 50, 50, 49)):
+            tile.measure(COLUMNS * k + 8 + position, 20, occ, 0)
+    return [tile]
+
+
+def check_scale(results):
+    stripes = results[0].stripes
+    assert results[0].scale == 668304
+    assert all(s.births == len(s.drawn) > 760 and len(s.drawn) < s.quota for s in stripes)
+
+
 # name, seed, (pos_shift, vel_shift, birth_shift), (p_birth, decay), builder, check, purpose
 CASES = [
     ("workload", 0x5EED0001, (5, 5, 4), (16, 230), workload, check_workload,
@@ -439,6 +459,8 @@ CASES = [
      "Tiles without particles whose measurements give newborn particles, up to every cell"),
     ("exits", 0x5EED0007, (6, 6, 4), (16, 230), exits, check_exits,
      "Particles placed exactly on every edge, corner and stripe boundary"),
+    ("scale", 0x5EED0008, (6, 6, 4), (16, 230), scale, check_scale,
+     "Sparse births whose scale products carry across the middle of the adder"),
 ]
 
 

@@ -113,6 +113,7 @@ module dog_tb;
   string test_name;
   string case_name;
   string cases_dir;
+  string also_name;
   int    seed;
   int    in_stall;
   int    out_stall;
@@ -877,6 +878,20 @@ module dog_tb;
     run_case_tiles(test_name);
   endtask
 
+  // The tiles of a second case after those of the run, each with its seed
+  // moved to the sequence number that it is sent at
+  task automatic test_also(input string name);
+    case_name = name;
+    load_case(name);
+    for (int j = 0; j < tile_count; j++) begin
+      configure_for(j, sequence_next);
+      queue_tile(j);
+      release_tiles(send_list.size());
+      wait_tiles(tiles_queued, name);
+      check_status(name);
+    end
+  endtask
+
   // A status that arrives while the one before is still crossing. The ring
   // clock is held from the first tile until the third is in its particle
   // section, so the first status waits for its acknowledge, and the second
@@ -1268,6 +1283,8 @@ module dog_tb;
       "reset_both": test_reset_both();
       default:      test_case();
     endcase
+    if ($value$plusargs("also=%s", also_name))
+      test_also(also_name);
 
     // Nothing left over
     repeat (20) @(posedge clk);
