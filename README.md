@@ -95,9 +95,10 @@ Weaknesses found and not yet answered:
 - The fast hold session keeps off every net within 150 ps of setup at
   SS, so the fast corner ends at +0.8 ps rather than the 10 ps margin on
   run s11; routed parasitics may take that back.
-- Survivor 11 of the top's mutant draw sits in the prefix adder of the
-  new kept product (`dog_scale_product`), and the product's equivalence
-  to `*` rests on 28.4 million simulated vectors, not a proof.
+- The kept scale product's (`dog_scale_product`) equality with `*`
+  rests on 28.4 million simulated vectors and the bench, not a proof; the
+  bench case `scale` was added for a mutant of its adder that the earlier
+  cases did not reach.
 - The SDC's check of the spine against d_ft (an output delay on `e_clk`)
   finds no path while `clk_fwd` is defined there, so nothing compares the
   views' d_ft with the SDC's table.
