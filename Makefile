@@ -152,6 +152,7 @@ include flow/flow_top.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/scan.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -159,7 +160,7 @@ include flow/scan.mk
 
 # Every level from the RTL to GDS, then the command and the project's own
 # checks. The first failure stops the run.
-signoff: stripe-build top-build signoff-stripe signoff-top own-checks handoff
+signoff: stripe-build top-build signoff-stripe signoff-top eco-build signoff-eco-stripe signoff-eco-top own-checks handoff
 
 stripe-build:
 	$(MAKE) --no-print-directory stripe-synth

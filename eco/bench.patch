@@ -3,10 +3,10 @@
 # ============================================================================
 
 diff --git a/designs/dog_stripe.json b/designs/dog_stripe.json
-index bf89aaf..105db88 100644
+index 0a536d4..c2641f0 100644
 --- a/designs/dog_stripe.json
 +++ b/designs/dog_stripe.json
-@@ -74,22 +74,22 @@
+@@ -75,22 +75,22 @@
      "data": [
        "tests/cases"
      ],
@@ -20,11 +20,11 @@ index bf89aaf..105db88 100644
 -      "+test=leavers",
 -      "+test=zero",
 +      "+test=leavers,alternation",
-+      "+test=zero,births,exits",
++      "+test=zero,births,exits +also=scale",
        "+test=overflow",
 -      "+test=alternation",
 -      "+test=births",
--      "+test=exits",
+-      "+test=exits +also=scale",
        "+test=ring",
        "+test=reset_clk",
        "+test=reset_ring",
@@ -37,10 +37,10 @@ index bf89aaf..105db88 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/designs/dog_top.json b/designs/dog_top.json
-index 7ed39a5..12545c8 100644
+index c980dab..de6503a 100644
 --- a/designs/dog_top.json
 +++ b/designs/dog_top.json
-@@ -77,21 +77,21 @@
+@@ -78,21 +78,21 @@
      "data": [
        "tests/cases"
      ],
@@ -53,11 +53,11 @@ index 7ed39a5..12545c8 100644
 -      "+test=leavers",
 -      "+test=zero",
 +      "+test=leavers,alternation",
-+      "+test=zero,births,exits",
++      "+test=zero,births,exits +also=scale",
        "+test=overflow",
 -      "+test=alternation",
 -      "+test=births",
--      "+test=exits",
+-      "+test=exits +also=scale",
        "+test=ring",
        "+test=reset_clk",
        "+test=reset_ring",
@@ -70,10 +70,10 @@ index 7ed39a5..12545c8 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tests/bench/dog_tb.sv b/tests/bench/dog_tb.sv
-index 33bd4dd..5f1dc55 100644
+index 6300d81..010fd64 100644
 --- a/tests/bench/dog_tb.sv
 +++ b/tests/bench/dog_tb.sv
-@@ -1203,49 +1203,45 @@ module dog_tb;
+@@ -1218,49 +1218,45 @@ module dog_tb;
    // Main sequence
    // ==========================================================================
  
@@ -159,7 +159,7 @@ index 33bd4dd..5f1dc55 100644
      if (test_name == "stalls" && tile_limit == 0)
        tile_limit = 2;
      void'($value$plusargs("case=%s", case_name));
-@@ -1253,12 +1249,32 @@ module dog_tb;
+@@ -1268,12 +1264,32 @@ module dog_tb;
      void'($value$plusargs("out_stall=%d", out_stall));
      source_stall = in_stall > 0;
      sink_stall   = out_stall > 0;
@@ -196,7 +196,7 @@ index 33bd4dd..5f1dc55 100644
      case (test_name)
        "workload":   test_workload();
        "overflow":   test_overflow();
-@@ -1275,7 +1291,48 @@ module dog_tb;
+@@ -1292,7 +1308,48 @@ module dog_tb;
        fail("tiles still in flight at the end");
      if (ring_out_queue.size() != 0)
        fail($sformatf("%0d ring bytes came out with no packet sent", ring_out_queue.size()));

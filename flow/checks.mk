@@ -76,7 +76,7 @@ define expect_failure
 	echo "checks-selftest: $(1) fails as expected: $$(grep -m1 "$(3)" $(SELFTEST)/$(1).log)"
 endef
 
-checks-selftest:
+checks-selftest: eco-count-selftest
 	@mkdir -p $(SELFTEST)
 	$(call expect_failure,reset_sim,timeout $(CHECKS_TIME) $(PYTHON) scripts/reset_sim.py \
 	  --design tests/cases/reset_x_output/design.json --out $(SELFTEST)/reset,^FAIL  m_axis_tile_tvalid)

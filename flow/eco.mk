@@ -1,0 +1,222 @@
+# ============================================================================
+# eco.mk                     Late change on the routed partition
+# ============================================================================
+
+ECO_DIR     ?= $(CURDIR)/$(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_BASE    ?= $(CURDIR)
+ECO_PATCHES ?= $(sort $(shell find eco -name '*.patch' 2>/dev/null))
+ECO_CORES   ?= 4
+
+# Frozen partition
+ECO_START_ODB   ?= $(STRIPE_RESULTS)/6_final.odb
+ECO_START_DEF   ?= $(ECO_START_ODB:.odb=.def)
+ECO_START_SDC   ?= $(ECO_START_ODB:.odb=.sdc)
+ECO_START_SYNTH ?= $(dir $(ECO_START_ODB))1_synth.odb
+
+ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(STRIPE_CONFIG) \
+           NUM_CORES=$(ECO_CORES) \
+           DONT_USE_CELLS="$(STRIPE_DONT_USE)"
+
+.PHONY: eco-designs eco-build eco-source eco-synth eco-layout eco-count eco-abstract eco-top \
+        eco-count-selftest eco-handoff signoff-eco-stripe signoff-eco-top
+
+eco-build:
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-count
+	$(MAKE) --no-print-directory eco-abstract
+	$(MAKE) --no-print-directory eco-top
+
+# The ECO's design files are the frozen ones with the sources, model and
+# vectors taken from the patched copy
+define eco_designs
+	@mkdir -p $(1)
+	$(PYTHON) -c 'import json, sys; \
+	  moved = lambda path: "build/eco/src/" + path if path.split("/")[0] in ("rtl", "tests", "model") else path; \
+	  [design.update(files=[moved(path) for path in design["files"]], model=moved(design["model"])) \
+	   or design["bench"].update(files=[moved(path) for path in design["bench"]["files"]], \
+	                             data=[moved(path) for path in design["bench"]["data"]], \
+	                             plusargs=[runs + " +cases=build/eco/src/tests/cases" for runs in design["bench"]["plusargs"]]) \
+	   or open(sys.argv[2] + "/" + name + "_eco.json", "w").write(json.dumps(design, indent=2) + "\n") \
+	   for name in ("dog_stripe", "dog_top") for design in [json.load(open(sys.argv[1] + "/" + name + ".json"))]]' \
+	  $(2) $(1)
+endef
+
+# The design files of the changed design follow the patched run lists
+ECO_DESIGN_CHECK ?= 1
+
+eco-designs:
+	$(MAKE) --no-print-directory eco-source ECO_DESIGN_CHECK=0
+	cp $(ECO_DIR)/designs/dog_stripe_eco.json $(ECO_DIR)/designs/dog_top_eco.json designs/
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+# The patches may touch the RTL, the model and the bench. The vectors are
+# written again from the patched model, since the bench compares against
+# them.
+eco-source:
+	@test -n "$(ECO_PATCHES)" || (echo "eco-source: no patch under eco/"; exit 1)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_BASE)/rtl $(ECO_BASE)/model $(ECO_BASE)/tests $(ECO_BASE)/designs $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-source: $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@# The sign-off design files list the copy's sources by name
+	@diff <(cd $(ECO_BASE) && find rtl -name '*.sv' | sort) <(cd $(ECO_SRC) && find rtl -name '*.sv' | sort) \
+	  || (echo "eco-source: the patches add or remove RTL files; list them in designs/*_eco.json"; exit 1)
+	$(call eco_designs,$(ECO_DIR)/designs,$(ECO_SRC)/designs)
+	@if [ "$(ECO_DESIGN_CHECK)" = 1 ]; then for name in dog_stripe dog_top; do \
+	  diff -q designs/$${name}_eco.json $(ECO_DIR)/designs/$${name}_eco.json \
+	    || { echo "eco-source: designs/$${name}_eco.json is out of date, make eco-designs"; exit 1; }; \
+	done; fi
+	cd $(ECO_SRC) && $(PYTHON) model/gen_vectors.py --output tests/cases
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Same settings as the frozen partition, with the copy's RTL
+ECO_SYNTH_WORK    := $(ECO_DIR)/synth
+ECO_SYNTH_RESULTS := $(ECO_SYNTH_WORK)/results/asap7/dog_stripe/base
+ECO_VERILOG        = $(ECO_SRC)/rtl/common/dog_pkg.sv \
+                     $(filter-out %/dog_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv))) \
+                     $(sort $(wildcard $(ECO_SRC)/rtl/stripe/*.sv))
+
+eco-synth:
+	@test -f $(ECO_SRC)/rtl/stripe/dog_stripe.sv || (echo "eco-synth: no patched sources, make eco-source first"; exit 1)
+	$(ECO_MAKE) WORK_HOME=$(ECO_SYNTH_WORK) VERILOG_FILES="$(ECO_VERILOG)" synth
+	@grep -m1 " cells$$" $(ECO_SYNTH_WORK)/reports/asap7/dog_stripe/base/synth_stat.txt
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# The patch runs as a stage of its own flow variant, which then takes the
+# stock final report and GDS steps.
+ECO_WORK    := $(ECO_DIR)/flow
+ECO_VARIANT := eco
+ECO_RESULTS := $(ECO_WORK)/results/asap7/dog_stripe/$(ECO_VARIANT)
+ECO_OUT     := $(ECO_DIR)/dog_stripe
+
+ECO_LAYOUT_MAKE = $(ECO_MAKE) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT)
+
+# Detailed routing stops after this many iterations; 0 keeps the router's
+# own end, and -1 leaves the changed nets globally routed for a trial.
+ECO_ROUTE_ITERATIONS ?= 0
+
+# Seconds for the proof of nearly constant endpoints
+ECO_PROOF_SECONDS ?= 1800
+
+eco-layout:
+	@test -f $(ECO_START_ODB) || (echo "eco-layout: no frozen database $(ECO_START_ODB)"; exit 1)
+	@test -f $(ECO_SYNTH_RESULTS)/1_synth.odb || (echo "eco-layout: no ECO synthesis, make eco-synth first"; exit 1)
+	rm -rf $(ECO_RESULTS) $(ECO_OUT)
+	mkdir -p $(ECO_RESULTS) $(ECO_OUT)
+	$(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch \
+	  ECO_START_ODB=$(ECO_START_ODB) ECO_START_SYNTH=$(ECO_START_SYNTH) \
+	  ECO_SYNTH=$(ECO_SYNTH_RESULTS)/1_synth.odb ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  ECO_PROOF_SECONDS=$(ECO_PROOF_SECONDS) \
+	  PROJECT_SDC=$(CURDIR)/flow/sdc/dog_stripe.sdc
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_final.sdc
+	$(ECO_LAYOUT_MAKE) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
+	   $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc \
+	   $(ECO_RESULTS)/eco_cells.txt $(ECO_RESULTS)/frozen_except.toml $(ECO_OUT)/
+	@ls -l $(ECO_OUT)
+
+# ============================================================================
+# Instance count
+# ============================================================================
+
+ECO_LIMIT_PCT ?= 3.0
+
+eco-count:
+	$(PYTHON) scripts/eco_count.py --frozen $(ECO_START_DEF) --changed $(ECO_OUT)/6_final.def \
+	  --limit-pct $(ECO_LIMIT_PCT)
+
+# The bad case must fail with its stated line, so that a crash does not
+# count as the expected failure
+eco-count-selftest:
+	@mkdir -p $(ECO_DIR)/selftest
+	@$(PYTHON) scripts/eco_count.py --frozen tests/cases/eco_count_within/frozen.def \
+	  --changed tests/cases/eco_count_within/changed.def > $(ECO_DIR)/selftest/eco_count_within.log 2>&1 \
+	  || (cat $(ECO_DIR)/selftest/eco_count_within.log; echo "eco-count-selftest: eco_count_within failed"; exit 1)
+	@echo "eco-count-selftest: eco_count_within passes as expected"
+	@$(PYTHON) scripts/eco_count.py --frozen tests/cases/eco_count_over/frozen.def \
+	  --changed tests/cases/eco_count_over/changed.def > $(ECO_DIR)/selftest/eco_count_over.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL  touched" $(ECO_DIR)/selftest/eco_count_over.log; then \
+	  cat $(ECO_DIR)/selftest/eco_count_over.log; echo "eco-count-selftest: eco_count_over did not fail as expected"; exit 1; \
+	fi; \
+	echo "eco-count-selftest: eco_count_over fails as expected: $$(grep -m1 '^FAIL  touched' $(ECO_DIR)/selftest/eco_count_over.log)"
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+# Timing views of the changed partition, one session a corner
+ECO_ABSTRACT       := $(ECO_DIR)/abstract
+ECO_ABSTRACT_VIEWS := $(foreach corner,SS TT FF,$(ECO_ABSTRACT)/dog_stripe_$(corner).lib)
+
+eco-abstract:
+	@test -f $(ECO_OUT)/6_final.odb || (echo "eco-abstract: no ECO database, make eco-layout first"; exit 1)
+	mkdir -p $(ECO_ABSTRACT)
+	for corner in SS TT FF; do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(ECO_OUT)/6_final.odb ABSTRACT_SPEF=$(ECO_OUT)/6_final.spef \
+	  ABSTRACT_SDC=$(CURDIR)/flow/sdc/dog_stripe.sdc ABSTRACT_DIR=$(ECO_ABSTRACT) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURDIR) \
+	  openroad -exit -no_init -threads $(ECO_CORES) flow/scripts/write_abstract.tcl \
+	    > $(ECO_ABSTRACT)/$$corner.log 2>&1 || { tail -20 $(ECO_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+	@ls -l $(ECO_ABSTRACT_VIEWS) $(ECO_ABSTRACT)/dog_stripe.lef
+
+# The top keeps its frozen database; only its GDS takes the changed
+# partition's layout.
+ECO_TOP_START   ?= $(TOP_RESULTS)
+ECO_TOP_WORK    := $(ECO_DIR)/flow_top
+ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/dog_top/$(ECO_VARIANT)
+ECO_TOP_OUT     := $(ECO_DIR)/dog_top
+
+eco-top:
+	@test -f $(ECO_ABSTRACT)/dog_stripe.lef || (echo "eco-top: no ECO views, make eco-abstract first"; exit 1)
+	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_OUT)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_OUT) $(ECO_TOP_WORK)/logs/asap7/dog_top/$(ECO_VARIANT)
+	cp $(ECO_TOP_START)/6_final.odb $(ECO_TOP_START)/6_final.def $(ECO_TOP_START)/6_final.v \
+	   $(ECO_TOP_START)/6_final.sdc $(ECO_TOP_START)/6_final.spef $(ECO_TOP_RESULTS)/
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+	  WORK_HOME=$(ECO_TOP_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
+	  ABSTRACT_DIR=$(ECO_ABSTRACT) ADDITIONAL_GDS=$(ECO_OUT)/6_final.gds \
+	  DONT_USE_CELLS="$(TOP_DONT_USE)" do-gds
+	cp $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.v \
+	   $(ECO_TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_final.spef $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_OUT)/
+	@ls -l $(ECO_TOP_OUT)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff-eco-stripe:
+	signoff run signoff/dog_stripe_eco.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/dog_stripe_eco
+
+signoff-eco-top:
+	signoff run signoff/dog_top_eco.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/dog_top_eco
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The changed partition's views and the ECO's record of cells
+eco-handoff:
+	mkdir -p $(BUILD)/handoff/dog_stripe_eco $(BUILD)/handoff/dog_top_eco
+	cp $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.gds $(ECO_OUT)/6_final.v $(ECO_OUT)/6_final.spef \
+	   $(ECO_OUT)/eco_cells.txt $(ECO_ABSTRACT)/dog_stripe.lef $(ECO_ABSTRACT_VIEWS) \
+	   $(BUILD)/handoff/dog_stripe_eco/
+	cp $(ECO_TOP_OUT)/6_final.gds $(ECO_TOP_OUT)/6_final.v $(BUILD)/handoff/dog_top_eco/
+	@ls -l $(BUILD)/handoff/dog_stripe_eco $(BUILD)/handoff/dog_top_eco
