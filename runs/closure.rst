@@ -248,7 +248,10 @@ and the hold sessions (flow, estimated parasitics): +9.5 ps in func and
 hold cells (3,904 of them HB delay cells) against run s10's 8,117. At
 global route, without repair, it reads -33.0 ps on 554 endpoints (run
 s10: -65.2 ps on 1,682), the worst in the resampler's record and queue
-cones, which the RTL change did not touch.
+cones, which the RTL change did not touch. Its first detailed-route
+iteration left 23,801 violations in 41.8 minutes (run s7: 27,570 in 51),
+still mostly end-of-line keep-outs, rechecks and shorts on M2, so pin
+access on M2 is the next routing cause to work on.
 
 7. Tests and proofs
 ===================

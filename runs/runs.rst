@@ -34,7 +34,7 @@ s8      dog_stripe   global (stop) -52.6       n/a          +11.9      >0       
 s9      dog_stripe   global (stop) -66.5       -17.8        +8.8       0        n/a    n/a
 s10     dog_stripe   detail (kill) -46.7       n/a          +9.7       0        n/a    n/a
 t7      dog_top      global route  -0.98       -0.003       -7.1       0        n/a    n/a
-s11     dog_stripe   global route  -33.0       -7.89        +0.8       0        n/a    n/a
+s11     dog_stripe   routed, 1 it. -33.0       -7.89        +0.8       0        23,801 n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and

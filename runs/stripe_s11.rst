@@ -11,8 +11,8 @@ RTL whose resampler and counter cones take prefix adders and a kept
 carry-save product, with ABC mapping to 850 ps and the HB delay cells
 free for hold repair after the tree. Synthesis gave 79,262 cells
 (20,500 um2 with the SRAMs), and placement 51% of the core, as in run s8.
-Detailed routing was started and was still in its first iteration when
-the work of this pass was recorded.
+Detailed routing finished its first iteration and was stopped in the
+second at the end of the pass.
 
 1. Timing after the tree
 ========================
@@ -58,6 +58,22 @@ cones that the RTL change did not touch:
    u_resample.write_record_q[36]$_DFFE_PP_/D    -33.03 (VIOLATED)
    u_resample.queue_occupied_q[66]$_DFFE_PP_/D  -32.20 (VIOLATED)
    u_resample.s2_mass_q[12]$_SDFF_PP1_/D        -29.16 (VIOLATED)
+
+3. Detailed route
+=================
+
+The router's first iteration took 41.8 minutes at 10 threads (peak
+31.8 GB) and left 23,801 violations, against 27,570 in run s7. M2 still
+holds most of them, so the layer capacities moved wires up without
+easing pin access there:
+
+.. code-block:: text
+
+   Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing  159    520      0   1228      0    542      0    210
+   Recheck         29   5683      0   3155      0    649      0    114
+   Short            0   1653     53    430     18    377     54    152
+   eolKeepOut       0   5838      0    579      0    586      0     63
 
 The project's utilization check (make layout-check) was not run on this
 database, and no sign-off check has read it.

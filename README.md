@@ -14,7 +14,7 @@ design is in ASAP7 at 1.0667 GHz and is built with OpenROAD-flow-scripts.
 The picture shows `dog_top` at global route (run t5, wires hidden): the
 top region at the west end with the two measurement SRAMs, the channels,
 and the four partitions as abstracts. The partition's picture at global
-route is `runs/pictures/stripe_s7_grt.png`.
+route is `runs/pictures/stripe_s11_grt.png` (run s11).
 
 ## Status
 
@@ -55,7 +55,7 @@ corner with estimated parasitics (hold at the fast corner).
 | Static IR drop | 3% a rail, shared by the levels | 0.76% (5.3 mV) | 0.744% VDD, 0.820% VSS with the new grid and an assumed bump feed (the command's drop check on t4 with only the grid rebuilt); summed 1.492% and 1.578% | sign-off; `make ir-check` on that trial |
 | Power at TT | | 126.2 mW (SRAMs 95.6 mW) | 540.7 mW, of which the four partitions and two SRAMs take 526.6 mW | sign-off, workload run |
 | DRC | none beyond a stock block's | 229 markers in 12 rules on 92 of 460 windows | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s6, t4 |
-| Router violations | none | 15,542 (s6); 11,751 at 90% of the first iteration of s10, which the kernel ended at 33.2 GB | 17,334 (t4) | sign-off; s10 router |
+| Router violations | none | 15,542 (s6); 23,801 after the first iteration of s11 (s7: 27,570), mostly on M2 | 17,334 (t4) | sign-off; s10 router |
 | Spine delay d_ft | taken by the budgets at each corner | 136.1 ps SS, 106.2 ps TT, 88.1 ps FF (views of s7's tree) | u_stripe0 clocked 145.8 ps after the channel registers (t5) | s7, t5 |
 | Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 79,262 at synthesis, 98,397 instances after the tree (s11) | 52,445 at synthesis (t5) | flow synthesis; sign-off size passes |
 | Tile time | 9,500 cycles at one lane | | 8,944 | bench `test=workload` |
@@ -76,8 +76,8 @@ feed; hold at the top in one-corner sessions; the tile time (8,944
 cycles); the bench assertion and proof behind the false path to the
 partitions' scan inputs; the project's checks with their bad inputs.
 
-Open: a complete detailed route at both levels (run s11 routes next; run
-s10's first iteration was ended by the kernel), and with it DRC, LVS and
+Open: a complete detailed route at both levels (run s11 ran one
+iteration), and with it DRC, LVS and
 the sign-off of any layout of this pass; a scripted repair stage on the
 routed partition for what global route still misses (-33.0 ps on s11);
 the top built on the routed partition's views, and its two FF hold
@@ -89,9 +89,9 @@ stands in `signoff/pending`.
 Weaknesses found and not yet answered:
 
 - Detailed routing of the partition is long: the first iteration takes
-  about 55 minutes at 10 threads and 33 GB (run s10: 11,751 violations at
-  90%, against 14,474 in run s7 before the layer capacities changed), so
-  a complete route needs the machine to itself for hours.
+  about 42 minutes at 10 threads and 32 GB and leaves 23,801 violations
+  (run s11), most of them on M2 at pin access, so a complete route needs
+  the machine to itself for hours.
 - The fast hold session keeps off every net within 150 ps of setup at
   SS, so the fast corner ends at +0.8 ps rather than the 10 ps margin on
   run s11; routed parasitics may take that back.
