@@ -170,6 +170,7 @@ stripe-build:
 	$(MAKE) --no-print-directory stripe-hold
 	$(MAKE) --no-print-directory stripe-route
 	$(MAKE) --no-print-directory stripe-post-route
+	$(MAKE) --no-print-directory stripe-route-eco
 	$(MAKE) --no-print-directory stripe-final
 
 # The top reads the routed partition's views, one session a corner
@@ -180,6 +181,7 @@ top-build: stripe-build
 	$(MAKE) --no-print-directory top-cts
 	$(MAKE) --no-print-directory top-hold
 	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-post-route
 	$(MAKE) --no-print-directory top-final
 
 signoff-stripe:

@@ -21,7 +21,7 @@ STRIPE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               DONT_USE_CELLS="$(STRIPE_DONT_USE)"
 
 .PHONY: stripe-synth stripe-floorplan stripe-place stripe-report stripe-hold stripe-grt \
-        stripe-check-floorplan stripe-post-route stripe-ci stripe-gui stripe-clean
+        stripe-check-floorplan stripe-post-route stripe-route-eco stripe-ci stripe-gui stripe-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -115,8 +115,10 @@ stripe-detail-route:
 # starts again from the filled layout.
 STRIPE_POST = $(STRIPE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/post_route_repair.tcl
 
+POST_ROUTE_START ?= 5_3_fillcell.odb
+
 stripe-post-route:
-	cp $(STRIPE_RESULTS)/5_3_fillcell.odb $(STRIPE_RESULTS)/5_4_post_route.odb
+	cp $(STRIPE_RESULTS)/$(POST_ROUTE_START) $(STRIPE_RESULTS)/5_4_post_route.odb
 	$(STRIPE_POST) CORNERS=slow SIGNOFF_MODE=func  POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=5_4_post_slow_func
 	$(STRIPE_POST) CORNERS=slow SIGNOFF_MODE=shift POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=5_4_post_slow_shift
 	$(STRIPE_POST) CORNERS=fast SIGNOFF_MODE=func  POST_ROUTE_ACTION=hold   RUN_LOG_NAME_STEM=5_4_post_fast_func
@@ -129,6 +131,17 @@ stripe-post-route:
 	$(STRIPE_POST) CORNERS=fast SIGNOFF_MODE=func  POST_ROUTE_ACTION=check  RUN_LOG_NAME_STEM=5_4_post_check_fast_func
 	$(STRIPE_POST) CORNERS=fast SIGNOFF_MODE=shift POST_ROUTE_ACTION=check  RUN_LOG_NAME_STEM=5_4_post_check_fast_shift
 	cp $(STRIPE_RESULTS)/5_4_post_route.odb $(STRIPE_RESULTS)/5_route.odb
+
+# Cell ECO on the routed layout (route_eco.tcl): what the swaps leave,
+# delay cells on short paths, splits of slow nets and larger clock leaf
+# drivers, each with the rest of the layout locked, then an incremental
+# route. The post-route sessions then run again on the new route.
+STRIPE_ROUTE_ECO = $(STRIPE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl
+
+stripe-route-eco:
+	$(STRIPE_ROUTE_ECO) CORNERS=slow SIGNOFF_MODE=func ROUTE_ECO_START=5_route.odb \
+	  RUN_LOG_NAME_STEM=5_5_route_eco
+	$(MAKE) --no-print-directory stripe-post-route POST_ROUTE_START=5_5_route_eco.odb
 
 stripe-final:
 	$(STRIPE_MAKE) do-finish do-gds

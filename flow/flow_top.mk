@@ -105,6 +105,27 @@ top-route:
 top-detail-route:
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Timing on the routed top with extracted parasitics, one corner and mode
+# a session, fixes by Vt swaps alone (post_route_repair.tcl, as at the
+# partition): a session with one corner loaded sees each forwarded clock
+# at its own corner.
+TOP_POST = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/post_route_repair.tcl
+
+top-post-route:
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_post_route.odb
+	$(TOP_POST) CORNERS=slow SIGNOFF_MODE=func  POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=5_4_post_slow_func
+	$(TOP_POST) CORNERS=slow SIGNOFF_MODE=shift POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=5_4_post_slow_shift
+	$(TOP_POST) CORNERS=fast SIGNOFF_MODE=func  POST_ROUTE_ACTION=hold   RUN_LOG_NAME_STEM=5_4_post_fast_func
+	$(TOP_POST) CORNERS=fast SIGNOFF_MODE=shift POST_ROUTE_ACTION=hold   RUN_LOG_NAME_STEM=5_4_post_fast_shift
+	$(TOP_POST) CORNERS=slow SIGNOFF_MODE=func  POST_ROUTE_ACTION=hold   RUN_LOG_NAME_STEM=5_4_post_hold_slow
+	$(TOP_POST) CORNERS=slow SIGNOFF_MODE=func  POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=5_4_post_slow_again
+	$(TOP_POST) CORNERS=slow SIGNOFF_MODE=func  POST_ROUTE_ACTION=slew   RUN_LOG_NAME_STEM=5_4_post_slew
+	$(TOP_POST) CORNERS=slow SIGNOFF_MODE=func  POST_ROUTE_ACTION=check  RUN_LOG_NAME_STEM=5_4_post_check_slow_func
+	$(TOP_POST) CORNERS=slow SIGNOFF_MODE=shift POST_ROUTE_ACTION=check  RUN_LOG_NAME_STEM=5_4_post_check_slow_shift
+	$(TOP_POST) CORNERS=fast SIGNOFF_MODE=func  POST_ROUTE_ACTION=check  RUN_LOG_NAME_STEM=5_4_post_check_fast_func
+	$(TOP_POST) CORNERS=fast SIGNOFF_MODE=shift POST_ROUTE_ACTION=check  RUN_LOG_NAME_STEM=5_4_post_check_fast_shift
+	cp $(TOP_RESULTS)/5_4_post_route.odb $(TOP_RESULTS)/5_route.odb
+
 top-final:
 	$(TOP_ORFS) do-finish do-gds
 

@@ -168,3 +168,15 @@ export SKIP_REPORT_METRICS   = 1
 # timing reads hold inside a block 4 to 6 ps worse than the block alone.
 export POST_ROUTE_HOLD_MARGIN = 5
 
+# Cell ECO on the routed layout (route_eco.tcl), at the slow corner with
+# its own extraction. Sign-off read the west inputs' hold 9 ps worse than
+# this session's timing on run s11r (-33.8 against -24.9 ps), so delay
+# cells aim at 20 ps. Sign-off judges clock slew at TT (60 ps); on run
+# s11 the slowest leaf read 88.2 ps at SS for 66.7 at TT, so 76 ps at SS
+# stands for 57.5 at TT. A slow net with more than 24 loads is split.
+export ROUTE_ECO_HOLD_MARGIN  = 20
+export ROUTE_ECO_SETUP_MARGIN = 20
+export ROUTE_ECO_CLOCK_SLEW   = 76
+export ROUTE_ECO_SPLIT_LOADS  = 24
+export ROUTE_ECO_ITERATIONS   = 64
+

@@ -132,6 +132,10 @@ export HOLD_SLACK_MARGIN   = 15
 # run s11's clocked views one delay cell placed under a 60 ps guard put
 # 331 setup misses at SS (-56.8 ps) behind it (run t8).
 export HOLD_SETUP_GUARD_PS = 150
+
+# Hold margin of the post-route sessions, on extracted parasitics, as at
+# the partition
+export POST_ROUTE_HOLD_MARGIN = 5
 # Placement repair takes the worst tenth of the endpoints. All 667 took
 # over half an hour at 4 cores with the worst slack held by one RTL path.
 export TNS_END_PERCENT     = 10

@@ -1,0 +1,432 @@
+# ============================================================================
+# route_eco.tcl              Cell ECO on the routed partition: delay cells on
+#                            short paths, slow nets split, clock leaf drivers
+#                            raised, then an incremental route
+# ============================================================================
+
+# The post-route stage mends by Vt swaps alone, which keep every wire. What
+# a swap cannot mend needs cells, so a new route: a path that is short with
+# no cell left to slow (a west input through one port buffer to its
+# register), a net whose loads lie too far apart for its driver, and a
+# clock leaf whose sinks see too slow an edge. The session times the
+# routed layout at the slow corner with its own extraction, as the
+# post-route stage does, makes those edits with every other cell locked,
+# and routes again: the nets of new, moved or rewired cells lose their
+# wires, and the router keeps the rest as it finds them.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# One corner a session. The slow session mends all three kinds; a fast
+# session (a top, whose forwarded clocks must be timed one corner at a
+# time) places delay cells alone and reads setup at SS from the slack
+# list that the post-route stage's slow session wrote.
+set corner [string trim $::env(CORNERS)]
+if {$corner ni {slow fast}} {
+  utl::error FLW 1140 "route_eco.tcl takes CORNERS=slow or CORNERS=fast, not '$corner'"
+}
+if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne "func"} {
+  utl::error FLW 1141 "route_eco.tcl needs SIGNOFF_MODE=func"
+}
+foreach name {ROUTE_ECO_START ROUTE_ECO_HOLD_MARGIN ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_CLOCK_SLEW
+              ROUTE_ECO_SPLIT_LOADS ROUTE_ECO_ITERATIONS} {
+  if {![info exists ::env($name)]} {
+    utl::error FLW 1142 "route_eco.tcl needs $name"
+  }
+}
+set ::env(SIGNOFF_CORNER) [dict get {slow SS fast FF} $corner]
+set mode func
+
+source_env_var_if_exists PLATFORM_TCL
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $corner
+read_db $::env(RESULTS_DIR)/$::env(ROUTE_ECO_START)
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source $::env(LAYER_PARASITICS_FILE)
+
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Parasitics from the routed wires
+# ----------------------------------------------------------------------------
+
+if {![info exists ::env(RCX_RULES)] || ![file exists $::env(RCX_RULES)]} {
+  utl::error FLW 1143 "no extraction rules (RCX_RULES)"
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_5_route_eco_slow.spef
+write_spef $spef
+read_spef $spef
+
+proc ps {value} { return [sta::time_sta_ui $value] }
+
+proc report_session {label} {
+  utl::info FLW 1144 [format "%s: setup %.1f ps (%d endpoints below 0), hold %.1f ps (%d endpoints below 0), %d slew violations" \
+    $label [ps [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+    [ps [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+}
+report_session "before the ECO"
+report_checks -path_delay min -group_path_count 10 -format end
+
+# ----------------------------------------------------------------------------
+# Bookkeeping
+# ----------------------------------------------------------------------------
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  return [lsort $pins]
+}
+foreach inst [$block getInsts] { set frozen_cell([$inst getName]) 1 }
+foreach net [$block getNets] { set frozen_pins([$net getName]) [net_pins $net] }
+
+set added   {}
+set resized {}
+set record  [open $::env(REPORTS_DIR)/5_5_route_eco_cells.txt w]
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -start_incremental
+
+proc location_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# insert_buffer may number the names that it is given, so a new buffer is
+# found as the driver of a load that it took
+proc driver_cell_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  utl::error FLW 1158 "no driver on [$net getName] after a buffer insertion"
+}
+
+proc master_named {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} { utl::error FLW 1145 "no cell $name" }
+  return $master
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaf drivers
+# ----------------------------------------------------------------------------
+
+# A register clock pin whose edge is slower than ROUTE_ECO_CLOCK_SLEW (ps,
+# slow corner) takes a larger driver on its leaf, one size a round, in
+# the same flavour, so that the leaf's arrival moves as little as it can.
+set leaf_sizes {BUFx12 BUFx16f BUFx24}
+proc slowest_sink {net} {
+  set worst 0.0
+  set where ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set where [$iterm getName]
+    }
+  }
+  return [list $worst $where]
+}
+
+set slow_leaves {}
+foreach net [expr {$corner eq "slow" ? [$block getNets] : {}}] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lassign [slowest_sink $net] worst where
+  if {$worst > $::env(ROUTE_ECO_CLOCK_SLEW)} { lappend slow_leaves $net }
+}
+foreach net $slow_leaves {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 1146 "clock net [$net getName] has no driving cell"
+  }
+  lassign [slowest_sink $net] before where
+  set before_master [[$driver getMaster] getName]
+  set after $before
+  while {$after > $::env(ROUTE_ECO_CLOCK_SLEW)} {
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> size flavour]} {
+      utl::error FLW 1147 "clock leaf [$net getName] is driven by [[$driver getMaster] getName], not a buffer"
+    }
+    set index [lsearch -exact $leaf_sizes $size]
+    if {$index < 0 || $index + 1 >= [llength $leaf_sizes]} {
+      utl::error FLW 1148 "clock leaf [$net getName]: no buffer larger than $size"
+    }
+    $driver swapMaster [master_named "[lindex $leaf_sizes [expr {$index + 1}]]_ASAP7_75t_$flavour"]
+    lassign [slowest_sink $net] after where
+  }
+  lappend resized $driver
+  puts $record "resized $before_master [[$driver getMaster] getName] [$driver getName] clock [$net getName]"
+  utl::info FLW 1149 [format "clock leaf %s: %s to %s, slowest sink %.1f to %.1f ps (%s)" \
+    [$net getName] $before_master [[$driver getMaster] getName] $before $after $where]
+}
+
+# ----------------------------------------------------------------------------
+# Slow nets split
+# ----------------------------------------------------------------------------
+
+# A net with a slew violation and more than ROUTE_ECO_SPLIT_LOADS loads is
+# split among buffers by place: its loads are cut into groups of that size
+# at most, along the net's longer side, and each group gets a buffer at
+# its centre. A net with fewer loads is left to the post-route stage's
+# faster flavours.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[lsearch -exact $slow_nets $net] < 0 && [$net getSigType] ne "CLOCK"} { lappend slow_nets $net }
+}
+
+set split_buffer BUFx6f_ASAP7_75t_L
+set split_count 0
+foreach net $slow_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set limit $::env(ROUTE_ECO_SPLIT_LOADS)
+  if {[llength $loads] <= $limit} {
+    utl::info FLW 1150 "[$net getName]: [llength $loads] loads, left to the driver's flavour"
+    continue
+  }
+  set placed {}
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [location_of [sta::find_pin [$iterm getName]]] x y
+    lappend placed [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set placed [lsort -integer -index [expr {$wide ? 1 : 2}] $placed]
+  set groups [expr {([llength $placed] + $limit - 1) / $limit}]
+  set size   [expr {([llength $placed] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach member $members {
+      lassign $member iterm x y
+      lappend pins [sta::find_pin [$iterm getName]]
+      incr sx $x
+      incr sy $y
+    }
+    incr split_count
+    set name "route_eco_split$split_count"
+    set x [expr {double($sx) / [llength $members] / $dbu}]
+    set y [expr {double($sy) / [llength $members] / $dbu}]
+    insert_buffer -buffer_cell $split_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    set inst [driver_cell_of [lindex $pins 0]]
+    lappend added $inst
+    puts $record "added $split_buffer [$inst getName] split [$net getName] [llength $members] loads"
+  }
+  utl::info FLW 1151 "[$net getName]: [llength $loads] loads split among $groups buffers"
+}
+
+# ----------------------------------------------------------------------------
+# Delay cells on short paths
+# ----------------------------------------------------------------------------
+
+# An endpoint whose hold slack at the slow corner lies under
+# ROUTE_ECO_HOLD_MARGIN (ps) gets a delay cell ahead of its pin, the
+# smallest that reaches the margin, and a second one if the largest does
+# not, while its setup slack stays above ROUTE_ECO_SETUP_MARGIN. The new
+# net is short and has no extracted wire; the margin covers it.
+set delay_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set delay_flavour R
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+proc hold_slack {pin} {
+  set paths [sta::find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {$paths eq ""} { return 1e9 }
+  return [ps [[lindex $paths 0] slack]]
+}
+# At the fast corner, setup at SS is the listed slack of the cell that
+# drives the pin, less what the largest delay cell costs there
+if {$corner eq "fast"} {
+  set slack_file $::env(REPORTS_DIR)/5_4_setup_slack.txt
+  if {![file exists $slack_file] || ![info exists ::env(ROUTE_ECO_FAST_SETUP_COST)]} {
+    utl::error FLW 1159 "a fast session needs $slack_file and ROUTE_ECO_FAST_SETUP_COST"
+  }
+  set stream [open $slack_file]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    set split [string last " " $line]
+    set listed_slack([string range $line 0 [expr {$split - 1}]]) [string range $line [expr {$split + 1}] end]
+  }
+  close $stream
+}
+proc setup_slack {pin} {
+  if {$::corner eq "fast"} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set name [[$iterm getInst] getName]
+        if {![info exists ::listed_slack($name)]} { return -1e9 }
+        return [expr {$::listed_slack($name) - $::env(ROUTE_ECO_FAST_SETUP_COST)}]
+      }
+    }
+    return -1e9
+  }
+  set paths [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {$paths eq ""} { return 1e9 }
+  return [ps [[lindex $paths 0] slack]]
+}
+
+set delay_count 0
+set short_ends {}
+foreach path [sta::find_timing_paths -path_delay min -slack_max $::env(ROUTE_ECO_HOLD_MARGIN) \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  lappend short_ends [get_full_name [$path pin]]
+}
+foreach name $short_ends {
+  set pin [get_pins $name]
+  set before [hold_slack $pin]
+  set setup_before [setup_slack $pin]
+  if {$corner eq "fast" && $setup_before < $::env(ROUTE_ECO_SETUP_MARGIN)} {
+    utl::warn FLW 1160 [format "%s: hold %.1f ps, no delay cell: setup at SS after one would be %.1f ps" \
+      $name $before $setup_before]
+    continue
+  }
+  for {set stage 0} {$stage < 2 && [hold_slack $pin] < $::env(ROUTE_ECO_HOLD_MARGIN)} {incr stage} {
+    incr delay_count
+    set cell_name "route_eco_delay$delay_count"
+    lassign [location_of $pin] x y
+    insert_buffer -buffer_cell [lindex $delay_sizes 0]_ASAP7_75t_$delay_flavour -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $cell_name -net_name ${cell_name}_net
+    set inst [driver_cell_of $pin]
+    lappend added $inst
+    foreach size [lrange $delay_sizes 1 end] {
+      if {[hold_slack $pin] >= $::env(ROUTE_ECO_HOLD_MARGIN)} break
+      $inst swapMaster [master_named ${size}_ASAP7_75t_$delay_flavour]
+    }
+    if {[setup_slack $pin] < $::env(ROUTE_ECO_SETUP_MARGIN)} {
+      utl::warn FLW 1152 [format "%s: setup slack %.1f ps after %s, under the margin" $name [setup_slack $pin] $cell_name]
+    }
+    puts $record "added [[$inst getMaster] getName] [$inst getName] hold $name"
+  }
+  utl::info FLW 1153 [format "%s: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+    $name $before [hold_slack $pin] $setup_before [setup_slack $pin]]
+}
+utl::info FLW 1154 "[llength $short_ends] short endpoints, $delay_count delay cells"
+report_session "after the edits (new nets unextracted)"
+close $record
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set moving {}
+foreach inst [concat $added $resized] { set moving_cell([$inst getName]) 1 }
+set held {}
+foreach inst [$block getInsts] {
+  if {[info exists moving_cell([$inst getName])]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets whose pins changed, and every net of a cell that was added or
+# resized, are routed again from scratch
+set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![info exists frozen_pins($name)] || $frozen_pins($name) ne [net_pins $net]} {
+    set touched_net($name) $net
+  }
+}
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { set touched_net([$net getName]) $net }
+  }
+}
+set rerouted 0
+foreach name [array names touched_net] {
+  set net $touched_net($name)
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 1155 "[llength $added] cells added, [llength $resized] resized; [array size touched_net] nets to route again ($rerouted had wires)"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed routing, antennas, fill
+# ----------------------------------------------------------------------------
+
+# A trial can stop here (ROUTE_ECO_ITERATIONS below 0) and keep the edits
+# globally routed, since the router needs far more memory than the rest
+if {$::env(ROUTE_ECO_ITERATIONS) < 0} {
+  write_db $::env(RESULTS_DIR)/5_5_route_eco_placed.odb
+  utl::warn FLW 1157 "detailed routing left out; the edits are globally routed only"
+  exit
+}
+
+source [file join [file dirname [info script]] incremental_route.tcl]
+set route_args [incremental_route_arguments $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt \
+                  $::env(ROUTE_ECO_ITERATIONS)]
+incremental_route $route_args $::env(LOG_DIR)/5_5_route_eco_router.log
+
+proc antenna_violations {} {
+  set count 0
+  foreach name [array names ::touched_net] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { incr count [check_antennas -net $name] }
+  }
+  return $count
+}
+for {set round 0} {$round < 3 && [antenna_violations] > 0} {incr round} {
+  repair_antennas
+  incremental_route $route_args $::env(LOG_DIR)/5_5_route_eco_router.log
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1 \
+        && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::error FLW 1156 "$unrouted signal nets have no routed wire after the ECO route"
+}
+write_db $::env(RESULTS_DIR)/5_5_route_eco.odb
