@@ -142,3 +142,18 @@ picture:
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PROJECT_ROOT=$(CURDIR) QT_QPA_PLATFORM=offscreen \
 	timeout 900 openroad -no_splash -no_init -exit flow/scripts/save_picture.tcl
 	@test -s $(PICTURE_PNG)
+
+# make stripe-path-picture (or top-path-picture) PICTURE_ODB=<database>
+# PICTURE_SPEF=<its SPEF> PICTURE_PNG=<png> draws the cells with the worst
+# setup path at SS in func highlighted, and prints that path
+PATH_PICTURE_ARGS = run RUN_SCRIPT=$(CURDIR)/flow/scripts/path_picture.tcl CORNERS=slow \
+  PICTURE_ODB=$(PICTURE_ODB) PICTURE_SPEF=$(PICTURE_SPEF) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
+  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen RUN_LOG_NAME_STEM=path_picture
+
+stripe-path-picture:
+	$(STRIPE_MAKE) $(PATH_PICTURE_ARGS)
+	@test -s $(PICTURE_PNG)
+
+top-path-picture:
+	$(TOP_ORFS) $(PATH_PICTURE_ARGS)
+	@test -s $(PICTURE_PNG)

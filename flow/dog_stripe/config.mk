@@ -179,4 +179,8 @@ export ROUTE_ECO_SETUP_MARGIN = 20
 export ROUTE_ECO_CLOCK_SLEW   = 76
 export ROUTE_ECO_SPLIT_LOADS  = 24
 export ROUTE_ECO_ITERATIONS   = 64
+# The route after the ECO starts from the guides for every net: an
+# incremental route of run s11s's 51 touched nets read a million
+# violations at 30% of its first iteration and 40 GB (route_eco.tcl)
+export ROUTE_ECO_REROUTE      = all
 

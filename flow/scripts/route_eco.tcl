@@ -28,7 +28,7 @@ if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne "func"} {
   utl::error FLW 1141 "route_eco.tcl needs SIGNOFF_MODE=func"
 }
 foreach name {ROUTE_ECO_START ROUTE_ECO_HOLD_MARGIN ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_CLOCK_SLEW
-              ROUTE_ECO_SPLIT_LOADS ROUTE_ECO_ITERATIONS} {
+              ROUTE_ECO_SPLIT_LOADS ROUTE_ECO_ITERATIONS ROUTE_ECO_REROUTE} {
   if {![info exists ::env($name)]} {
     utl::error FLW 1142 "route_eco.tcl needs $name"
   }
@@ -385,6 +385,27 @@ foreach name [array names touched_net] {
 utl::info FLW 1155 "[llength $added] cells added, [llength $resized] resized; [array size touched_net] nets to route again ($rerouted had wires)"
 global_route -end_incremental
 
+# The router keeps the wires of untouched nets only in its first three
+# iterations, and still visits every window in them: on run s11s (51
+# touched nets, 14 threads) its first iteration read 1,042,657 violations
+# at 30% and held 40 GB, against 23,801 at its end and 31 GB for the
+# whole partition from its guides in run s11. With ROUTE_ECO_REROUTE = all
+# every signal wire goes, the guides stay, and the partition is routed
+# again in full from them.
+if {$::env(ROUTE_ECO_REROUTE) eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 1161 "$cleared nets lose their wires; the partition is routed again from its guides"
+} elseif {$::env(ROUTE_ECO_REROUTE) ne "touched"} {
+  utl::error FLW 1162 "ROUTE_ECO_REROUTE is all or touched, not '$::env(ROUTE_ECO_REROUTE)'"
+}
+
 # ----------------------------------------------------------------------------
 # Detailed routing, antennas, fill
 # ----------------------------------------------------------------------------
@@ -403,6 +424,9 @@ set route_args [incremental_route_arguments $::env(REPORTS_DIR)/5_5_route_eco_dr
 incremental_route $route_args $::env(LOG_DIR)/5_5_route_eco_router.log
 
 proc antenna_violations {} {
+  if {$::env(ROUTE_ECO_REROUTE) eq "all"} {
+    return [check_antennas]
+  }
   set count 0
   foreach name [array names ::touched_net] {
     set net [$::block findNet $name]
