@@ -55,7 +55,7 @@ define ci_step
 	exit $$status
 endef
 
-test: model-test vectors-check design-check function stripe-check-ci early
+test: model-test vectors-check design-check function stripe-check-ci early unit-benches unit-benches-selftest
 	@echo "make test: every step passed"
 
 # Model and file checks
@@ -153,6 +153,7 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/scan.mk
 include flow/eco.mk
+include tests/unit/unit.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

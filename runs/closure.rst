@@ -269,9 +269,10 @@ Hold cells                 15,260           3,932
 ========================== ================ ================
 
 Timing after routing (run s11r). Extracted parasitics read setup 23.7 ps
-better than global routing, and hold at a few endpoints short. Detailed
-routing of a routed partition routes it again in full, so the post-route
-stage fixes timing by swaps of Vt flavour alone, which keep every wire:
+better than global routing, and hold at a few endpoints short. A new
+detailed route costs as much as the first (see the route ECO below), so
+the post-route stage fixes timing by swaps of Vt flavour alone, which
+keep every wire:
 24 faster cells on setup paths and 214 slower cells on short paths with
 30 ps of setup slack at SS. Setup then meets at SS in both modes (+1.1 ps
 and +18.1 ps). Four west down-channel inputs of the feedthrough still miss
@@ -289,6 +290,53 @@ retimed, and the scan enable tree's open supply pins that the grid and
 drop checks found on run s11 are tied. Slack (hold at the four inputs),
 electrical (slew on 48 pins) and clocks (slew at TT on two leaf pins)
 stay open.
+
+Route ECO (run s12). What a Vt swap cannot mend is made by a scripted
+stage on the routed database (``make stripe-route-eco``,
+``route_eco.tcl``): one session at SS on its own extraction places delay
+cells ahead of endpoints under 20 ps of hold slack, splits nets with a
+slew miss and more than 24 loads among buffers by place, and gives clock
+leaves whose slowest sink exceeds 76 ps at SS (57.5 ps at TT, by the
+ratio of run s11's slowest leaf) a larger driver of the same flavour.
+Every other cell stays locked. On run s11s it placed:
+
+============================== ====================================================
+Edit                           Result in the session (SS, new nets unextracted)
+============================== ====================================================
+16 delay cells (HB, RVT)       west input ``east_dn_data[369]``: -25.7 to +39.3 ps
+                               hold, setup 380.8 to 323.6 ps; worst after, +20.6 ps
+net1448, net12162 split        69 and 80 loads among 3 and 4 BUFx6f; no slew miss left
+4 leaf drivers to BUFx16f      slowest sink 88.2 to 73.9 ps (``u_sc1.rdata[39]``)
+============================== ====================================================
+
+The router was first run on the 51 touched nets alone, with the other
+wires kept. It reads a routed net as initially routed and leaves it
+alone in its first three iterations, but each iteration still visits
+every window. At 5 threads beside the top's route it had reached 10% of
+the first iteration after 11 minutes with 17.8 GB, and at 14 threads
+alone it read 1,042,657 violations at 30% and held 40 GB of the
+machine's 47, so it was stopped both times. The stage now clears every
+signal wire after the edits and routes the partition again from its
+guides, which converged in run s11.
+
+Top route (run t10). Run t9's global route was routed in detail at 10
+threads beside the partition's work. The first iteration took 1 h 20 min
+and left 27,276 violations with a peak of 25.5 GB. Three of its ten
+progress steps took 14, 25 and 31 minutes and the other seven under one
+minute each. The run was stopped early in its second iteration, since
+at that pace the route would not have ended in the time left beside the
+partition's route ECO.
+
+======================= ===== ===== ===== ===== =====
+Violations (t10, it. 0) M2    M3    M4    M5    other
+======================= ===== ===== ===== ===== =====
+End-of-line keep-out    6,567 1,117 1,405 108   9
+Recheck                 3,962 2,792 829   155   56
+Metal spacing           591   2,178 731   310   74
+Short                   2,098 940   451   220   253
+End of line             1,129 313   271   25    0
+Cut spacing (V3 to V6)                          692
+======================= ===== ===== ===== ===== =====
 
 7. Tests and proofs
 ===================

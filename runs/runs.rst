@@ -39,6 +39,7 @@ s11r    dog_stripe   post-route    +1.1        0            -12.8      0        
 s11s    dog_stripe   post-route    +1.1        0            -12.8      0        0      n/a
 t8      dog_top      hold (stop)   -56.8       n/a          -10.3      n/a      n/a    n/a
 t9      dog_top      global route  -13.6       n/a          -13.0      0        n/a    n/a
+t10     dog_top      detail (stop) n/a         n/a          n/a        0        27,276 n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -63,3 +64,6 @@ check session stopped on 331 setup misses at SS behind one hold cell
 (the 60 ps guard, since raised to 150 ps). Run t9 did the same on run
 s11's routed views and routed globally; its WNS is the slow check
 session's, since the stock report after global routing mixes corners.
+Run t10 routed run t9 in detail and was stopped in its second iteration
+(its DRC column is the first iteration's count). Run s12 is run s11s
+with the route ECO's cells, routed again from its guides.

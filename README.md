@@ -95,9 +95,12 @@ stands in `signoff/pending`.
 Weaknesses found and not yet answered:
 
 - Detailed routing of the partition takes about two hours at 14 threads
-  and 38 GB (run s11), and the router routes a routed partition again in
-  full, so any fix that adds a cell after routing costs a second route.
-  The post-route stage therefore fixes only by Vt swaps.
+  and 38 GB (run s11). The router keeps a routed net's wires in its first
+  three iterations but visits every window in each, and on run s11s it
+  read a million violations and held 40 GB for 51 touched nets, so the
+  route ECO (`route_eco.tcl`) routes the whole partition again from its
+  guides. Any fix that adds a cell after routing costs a full route; the
+  post-route stage fixes by Vt swaps alone.
 - The post-route hold swaps judge setup at SS from each cell's own worst
   slack, so several slowed cells on one setup path can together break it
   (-4.7 ps on one path in run s11r); a second slow session mends it.
@@ -107,8 +110,12 @@ Weaknesses found and not yet answered:
 - The rtl check on run s11r leaves 38 of 58,075 compare points (the
   counter bank's `group` registers and four of the resampler's
   `particle_issued_q`) to 20,000 random cycles rather than a proof.
-- The unit benches in `tests/unit` are built and run by hand only; no make
-  target or CI step runs them.
+- The unit benches print their verdict but exit 0 when they fail, and
+  the update and resample benches read all-zero vectors, and pass, when a
+  vector file is missing. `tests/unit/run_bench.sh` therefore takes the
+  last `BENCH PASS` line and fails a run on any `%Warning`. The stripe
+  bench fixes `LANES` at 2 in a local parameter, so it runs at two lanes
+  only, and its stand-in mode is not run.
 - The directed case `scale` and the late change's case
   `conflict_threshold` (in `eco/`) draw from one seed (0x5EED0008).
 - The kept scale product's (`dog_scale_product`) equality with `*`
@@ -149,17 +156,19 @@ read_slang, Verilator, Icarus Verilog, Python 3, rumur (Debian package, for
 
 | Command | What it does |
 |---|---|
-| `make -j 8 test` | the CI test (`.ci/run`; each step's log in `build/ci/`): model checks, vector regeneration check, design file list, `signoff run --only lock,design,bench,coverage,mutants`, the partition through global placement with its flow and floorplan checks, and `signoff run --early` on both levels |
+| `make -j 8 test` | the CI test (`.ci/run`; each step's log in `build/ci/`): model checks, vector regeneration check, design file list, `signoff run --only lock,design,bench,coverage,mutants`, the partition through global placement with its flow and floorplan checks, `signoff run --early` on both levels, and the unit benches with their fault selftest |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` at both levels, the project's own checks and the hand-off views (hours) |
 | `make model` | the two Murphi models (outside CI) |
 | `make vectors` | regenerates the generated cases in `tests/cases` from the model |
-| `make stripe-synth stripe-floorplan stripe-place stripe-cts stripe-hold stripe-route stripe-post-route stripe-final` | the partition flow, each stage restarting from the saved database; `stripe-hold` checks and mends hold one corner a session, `stripe-post-route` times the routed layout on extracted parasitics and fixes it by Vt swaps that keep every wire |
-| `make top-abstract top-place top-cts top-hold top-grt top-route top-final` | the top-level flow, on the partition's views; `top-hold` repairs hold one corner a session |
+| `make stripe-synth stripe-floorplan stripe-place stripe-cts stripe-hold stripe-route stripe-post-route stripe-route-eco stripe-final` | the partition flow, each stage restarting from the saved database; `stripe-hold` checks and mends hold one corner a session, `stripe-post-route` times the routed layout on extracted parasitics and fixes it by Vt swaps that keep every wire, `stripe-route-eco` adds delay cells, net splits and larger clock leaf drivers, routes again and repeats the post-route sessions |
+| `make top-abstract top-place top-cts top-hold top-grt top-route top-post-route top-final` | the top-level flow, on the partition's views; `top-hold` repairs hold one corner a session, `top-post-route` runs the post-route sessions on the routed top |
+| `make unit-benches unit-benches-selftest` | the unit testbenches in `tests/unit` at `LANES` = 1 and 4, and each on a seeded fault, where it must fail |
 | `make reset-sim latency-check layout-check ir-check` | the project's checks: four-state reset simulation, register latencies, utilization, channels and SLVT share, IR drop split |
 | `make flat-timing` | flat timing of both levels with extracted parasitics at SS and FF in both modes |
 | `make scan-sim-stripe scan-sim-top` | scan shift simulation through every chain |
 | `make checks-selftest flat-bad-input scan-sim-selftest` | each project check on its bad input, where it must fail |
 | `make picture PICTURE_ODB=... PICTURE_PNG=...` | a layout picture of a database (cells, wires hidden) |
+| `make stripe-path-picture PICTURE_ODB=... PICTURE_SPEF=... PICTURE_PNG=...` | the same with the worst setup path at SS highlighted (`top-path-picture` at the top) |
 | `scripts/signoff_table.py`, `scripts/timing_classes.py` | tables of a sign-off run's report, and its timing misses grouped by module |
 | `make handoff` | copies GDS, LEF, Liberty, netlists, SPEF and SDC of both levels to `build/handoff` |
 
