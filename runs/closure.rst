@@ -319,6 +319,23 @@ machine's 47, so it was stopped both times. The stage now clears every
 signal wire after the edits and routes the partition again from its
 guides, which converged in run s11.
 
+Routed so at 14 threads alone, run s12 converged in five iterations
+(23,429, 2,329, 1,175, 24 and 0 violations) in 1 h 48 min with a peak
+of 38.9 GB, and no antenna violation. The post-route sessions then ran again on
+it: three faster cells took setup at SS from -7.1 ps (9 endpoints) to
++0.6 ps, 32 slower cells left hold at FF at +0.9 ps, and no slew miss was
+left at SS.
+
+================================ ============= =============
+Flow, extracted (post-route)     Run s11r      Run s12
+================================ ============= =============
+Setup at SS, func / shift        +1.1 / +18.1  +0.6 / +18.2
+Hold at SS, func                 -24.9         +18.2
+Hold at FF, func and shift       -12.8         +0.9
+Slew misses at SS                48 (26 s11s)  0
+Router violations                0             0
+================================ ============= =============
+
 Top route (run t10). Run t9's global route was routed in detail at 10
 threads beside the partition's work. The first iteration took 1 h 20 min
 and left 27,276 violations with a peak of 25.5 GB. Three of its ten

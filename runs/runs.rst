@@ -40,6 +40,7 @@ s11s    dog_stripe   post-route    +1.1        0            -12.8      0        
 t8      dog_top      hold (stop)   -56.8       n/a          -10.3      n/a      n/a    n/a
 t9      dog_top      global route  -13.6       n/a          -13.0      0        n/a    n/a
 t10     dog_top      detail (stop) n/a         n/a          n/a        0        27,276 n/a
+s12     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and

@@ -964,6 +964,21 @@ estimate_parasitics -placement
 report_endpoints "after repair"
 utl::info FLW 1116 "[llength $touched] nets changed, $rerouted of them still had wires"
 
+# The router keeps untouched wires only in name (route_eco.tcl on run
+# s11s: a million violations in the first iteration), so with
+# ROUTE_ECO_REROUTE = all the partition is routed again from its guides
+if {[info exists ::env(ROUTE_ECO_REROUTE)] && $::env(ROUTE_ECO_REROUTE) eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 1129 "$cleared nets lose their wires; the partition is routed again from its guides"
+}
+
 # ============================================================================
 # Detailed routing
 # ============================================================================
@@ -984,6 +999,9 @@ if {$::env(ECO_ROUTE_ITERATIONS) >= 0} {
   # Rerouted nets can break the antenna rule again. Only the changed nets
   # are checked, and the repair is run where one of them fails.
   proc antenna_violations {} {
+    if {[info exists ::env(ROUTE_ECO_REROUTE)] && $::env(ROUTE_ECO_REROUTE) eq "all"} {
+      return [check_antennas]
+    }
     set count 0
     foreach net [touched_nets] {
       if {[$net getSigType] eq "SIGNAL"} { incr count [check_antennas -net [$net getName]] }

@@ -14,7 +14,8 @@ design is in ASAP7 at 1.0667 GHz and is built with OpenROAD-flow-scripts.
 The picture shows `dog_top` at global route (run t5, wires hidden): the
 top region at the west end with the two measurement SRAMs, the channels,
 and the four partitions as abstracts. The routed partition is pictured in
-`runs/pictures/stripe_s11r_final.png` (run s11r, wires hidden).
+`runs/pictures/stripe_s12_final.png` (run s12, wires hidden), and its
+worst setup path at SS in `runs/pictures/stripe_s12_worst_path.png`.
 
 ## Status
 
@@ -25,21 +26,25 @@ drop, then fed from one die edge). The closure pass that followed
 (`runs/closure.rst`) changed the RTL where a report gave the reason,
 designed the partition's clock tree and scan order, took the measured
 spine delay into the budgets, and rebuilt the top's grid and hold flow.
-Its partition, run s11, is routed with no router violation, and the
-post-route stage's Vt swaps (run s11r) meet setup at SS in both modes on
-extracted parasitics. The sign-off command passes its routing, LVS and
-grid groups on that layout; hold at four west inputs of the feedthrough,
-slew on 26 pins at SS behind two high-fanout nets (48 before their
-drivers' swap, run s11s), clock slew on two leaf pins and the partition's
-utilization (54.76% against 52 +- 2) are still missed. The top, run t9,
-reaches global routing on the routed partition's views and was not
-routed. Every known miss stands in `signoff/pending`.
+Its partition, run s11, was routed with no router violation and
+repaired by Vt swaps (run s11r). A route ECO stage then added the cells
+that swaps cannot: 16 delay cells at the west inputs, buffers that split
+two slow nets, and larger drivers on four clock leaves, and routed the
+partition again from its guides (run s12, 0 router violations). On run
+s12 the sign-off command's slack, electrical and LVS groups pass in a
+subset run (setup +0.6 ps and hold +9.3 ps at SS, hold +0.9 ps at FF);
+its clocks, routing and DRC groups ran last in this pass and no whole
+run has been made on it. The partition's utilization (54.77% against
+52 +- 2) is still missed. The top was routed in detail for one iteration
+on the routed partition's views (run t10, 27,276 violations) and stopped
+for machine time, so it has no complete route yet. Every known miss stands in `signoff/pending`.
 
 The late change (a cell whose conflict exceeds 7/8 resets to unknown) is
 specified in plan section 13, reviewed (`doc/design_review.rst`, R17 to
 R25), and kept as patches in `eco/`, with which the bench, coverage and
-mutants pass on the changed design. Its layout ECO waits for a routed
-partition.
+mutants pass on the changed design. Its layout ECO has not been run:
+like the route ECO, it needs a full route of the partition (about two
+hours alone on the machine).
 
 The table gives each target against the latest measured result and the
 run that produced it. Sign-off figures are those of the first whole runs
@@ -48,24 +53,24 @@ corner with estimated parasitics (hold at the fast corner).
 
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on s11r (22 passed; failed: rtl, routing, drc, lvs, clocks, record; open: slack, electrical). routing, drc and lvs failed only on pending rows that no item needed, now removed; rtl passes alone with the extended `[[retimed]]` list; record compared the figures of run s6, now updated | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | sign-off runs on s11r and t4 |
-| Setup at SS, func | no negative slack | sign-off on s11r: setup met in func and shift (no setup item fails); flow on extracted parasitics +1.1 ps func, +18.1 ps shift after 24 faster Vt swaps (routed s11: -9.3 ps, 26 endpoints) | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); flow -13.6 ps on six endpoints in the slow check session on s11's routed views (t9) | s11r sign-off; s11, s11r, t9 flow |
-| Hold at SS / FF | no negative slack | sign-off on s11r: -33.8 ps at SS (5 endpoints), -17.3 ps at TT, -12.5 ps at FF (2 endpoints), all at west down-channel inputs of `u_feedthrough`; 3,932 hold cells before routing, 214 cells slowed after it | sign-off -128.5 / -92.2 ps (t4); flow after the hold sessions +7.6 ps at SS, -13.0 ps at FF on four endpoints (t9) | s11r sign-off; t9 flow |
+| Sign-off | SIGNOFF PASS | s12: slack, electrical and LVS pass in a subset run (`--only slack,electrical,clocks,lvs`, `runs/signoff_dog_stripe_s12_subset.log`); clocks, routing and DRC see the closing figures of that log; no whole run on s12. Whole run on s11r: SIGNOFF FAIL (22 passed) | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | sign-off subset on s12; whole runs on s11r and t4 |
+| Setup at SS, func | no negative slack | sign-off on s12: +0.6 ps at SS in func, +9.6 ps in shift, +98.3 ps at TT, +139.4 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps after three faster Vt swaps (-7.1 ps on 9 endpoints after the route) | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); flow -13.6 ps on six endpoints in the slow check session on s11's routed views (t9) | s12 sign-off subset and flow; t9 flow |
+| Hold at SS / FF | no negative slack | sign-off on s12: +9.3 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 delay cells in the route ECO (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); flow after the hold sessions +7.6 ps at SS, -13.0 ps at FF on four endpoints (t9) | s12 sign-off subset; t9 flow |
 | Flat timing, both levels | no negative slack | func: setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift: hold -73.9 ps (SS) and -49.1 ps (FF); not run on s11r, since the top of this pass is not routed | | `make flat-timing` on s6 and t4 |
-| Partition utilization | 52% | 54.76% of 43,746 um2 routed (s11r; s6: 55.78%), 2 points under the band's top | | `make layout-check` on s11r |
+| Partition utilization | 52% | 54.77% of 43,746 um2 routed (s12; s11r 54.76%, s6 55.78%), 0.77 points over the band's top | | `make layout-check` on s12 |
 | Channels | at most 12 um | | 10.0 um, 9.99 um to the top region | `make layout-check` on t4 |
 | SLVT share | at most 32% | 7.11% (s6 routed), 8.2% placed (s7) | 14.58% | `make layout-check` on s6, t4 |
 | Static IR drop | 3% a rail, shared by the levels | 0.72% VDD, 0.75% VSS (s11r) | 0.744% VDD, 0.820% VSS with the new grid and an assumed bump feed (the command's drop check on t4 with only the grid rebuilt); summed with s6's 0.76%, 1.492% and 1.578% | sign-off; `make ir-check` on that trial |
 | Power at TT | | 127.6 mW (s11r; s6: 126.2 mW, SRAMs 95.6 mW) | 540.7 mW, of which the four partitions and two SRAMs take 526.6 mW | sign-off, workload run |
 | DRC | none beyond a stock block's | none beyond a stock block's on 92 of 460 windows (35,306 markers in the 14 rules that stock blocks break too, not judged; s11r) | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s11r, t4 |
-| LVS | no short or open | passes (s11r; s6: 1,661 shorts) | 1,289 shorts (t4) | sign-off |
-| Router violations | none | 0 after five iterations (s11, 1 h 58 min at 14 threads); the sign-off routing group passes on s11r | 17,334 (t4) | s11 router; s11r sign-off |
+| LVS | no short or open | passes (s12 subset run and s11r; s6: 1,661 shorts) | 1,289 shorts (t4) | sign-off |
+| Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB; s11: 1 h 58 min) | 17,334 (t4, one iteration); 27,276 after the first iteration of t10, stopped | s11, s12 router; t10 |
 | Spine delay d_ft | taken by the budgets at each corner | 134.9 ps SS, 106.3 ps TT, 88.6 ps FF, register insertion 331.5 / 250.1 / 203.8 ps (views of the routed s11; the SDC takes 136.1, 106.2 and 88.1 ps from s7's tree) | u_stripe0's registers 14.6 ps later than d_ft behind the channel registers (t9) | s11 views, t9 |
 | Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 79,262 at synthesis, 98,397 instances after the tree (s11) | 52,445 at synthesis (t5) | flow synthesis; sign-off size passes |
 | Tile time | 9,500 cycles at one lane | | 8,944 | bench `test=workload` |
 | Latency top to partition | at most 6 cycles | | 4 to `u_stripe3` | `make latency-check` |
 | Latency between partitions | at most 4 cycles | 1 | | `make latency-check` |
-| Scan | 16 + 16 segments, 17 chains | 32 segments, 18,092 flops: shift simulation passes on the final netlist (s11r) | 17 chains, 83,908 flops with the partitions: passes on the final netlists (t4) | `make scan-sim-stripe scan-sim-top` |
+| Scan | 16 + 16 segments, 17 chains | 32 segments, 18,092 flops: shift simulation passes on the final netlist (s12) | 17 chains, 83,908 flops with the partitions: passes on the final netlists (t4) | `make scan-sim-stripe scan-sim-top` |
 | Reset | no control output unknown | | passes (three resets) | `make reset-sim` |
 
 ## What is closed and what is open
@@ -79,18 +84,18 @@ order by clock leaf and a scan-enable tree; the top's grid and supply
 feed; hold at the top in one-corner sessions; the tile time (8,944
 cycles); the bench assertion and proof behind the false path to the
 partitions' scan inputs; the project's checks with their bad inputs; a
-complete detailed route of the partition (run s11, no router violation,
-LVS clean in sign-off), its setup at SS in both modes after the
-post-route swaps, and its scan shift simulation on the routed netlist.
+complete detailed route of the partition (runs s11 and s12, no router
+violation, LVS clean in sign-off); the partition's setup, hold and slew
+after the post-route swaps and the route ECO (run s12, whose slack,
+electrical and LVS groups pass in sign-off); its scan shift simulation on
+the routed netlist; the unit benches in CI.
 
-Open: hold at four west down-channel inputs of the partition's
-feedthrough (-33.8 ps at SS in sign-off on s11r), which needs delay cells
-ahead of a new detailed route; slew on 26 pins at SS and 27 at FF (run
-s11s) and clock slew on two leaf pins; the partition's utilization (54.76%); the DRC verdict of the routed
-partition; the top's detailed route on the routed partition's views, its
-sign-off and flat timing across both levels; the layout ECO of the late
-change, its sign-off configurations and release 1.0. Each known miss
-stands in `signoff/pending`.
+Open: a whole sign-off run on the partition after its route ECO (run
+s12), whose clocks, routing and DRC groups are the last ones read; the
+partition's utilization (54.77%); the top's detailed route on the routed
+partition's views, its sign-off and flat timing across both levels; the
+layout ECO of the late change, its sign-off configurations and release
+1.0. Each known miss stands in `signoff/pending`.
 
 Weaknesses found and not yet answered:
 
