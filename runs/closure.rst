@@ -324,8 +324,8 @@ Routed so at 14 threads alone, run s12 converged in five iterations
 of 38.9 GB, and no antenna violation. The post-route sessions then ran again on
 it: three faster cells took setup at SS from -7.1 ps (9 endpoints) to
 +0.6 ps, 32 slower cells left hold at FF at +0.9 ps, and no slew miss was
-left at SS. In sign-off, slack, electrical, LVS and routing pass on run
-s12. The larger leaf driver did not mend the clock slew: the pin of
+left at SS. In sign-off, slack, electrical, LVS, routing and DRC pass on
+run s12 in two subset runs. The larger leaf driver did not mend the clock slew: the pin of
 ``u_counter.u_sc1.rdata[39]`` reads 69.1 ps at TT (run s11: 66.7 ps), so
 the in-session estimate, made before the leaf net was routed again, was
 not a sound judge of it.

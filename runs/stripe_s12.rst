@@ -72,9 +72,9 @@ nothing failed any more (rows removed), and LVS passed. The clocks group
 stays open: the leaf of ``u_counter.u_sc1.rdata[39]`` reads 69.1 ps of
 clock slew at TT against 60 ps, on one pin (run s11: 66.7 ps on two),
 although the session had estimated 73.9 ps at SS for it after the larger
-driver, before the new route. A separate run passed the routing group
-(``--only routing,drc,antenna``); its DRC group was stopped unfinished
-at the end of the pass. The worst setup
+driver, before the new route. A separate run (``--only routing,drc,antenna``,
+``runs/signoff_dog_stripe_s12_routing_drc.log``) passed the routing and
+DRC groups. The worst setup
 path at SS runs from ``u_up.credit_count_q[0]`` to a clock gate enable of
 the update pipeline (``runs/pictures/stripe_s12_worst_path.png``).
 

@@ -33,9 +33,9 @@ two slow nets, and larger drivers on four clock leaves, and routed the
 partition again from its guides (run s12, 0 router violations). On run
 s12 the sign-off command's slack, electrical and LVS groups pass in a
 subset run (setup +0.6 ps and hold +9.3 ps at SS, hold +0.9 ps at FF);
-its routing group passes too, its clocks group stays open on one clock
-pin (69.1 ps of slew at TT against 60 ps, worse than before the larger
-driver), DRC was stopped unfinished, and no whole run has been made on
+its routing and DRC groups pass in a second subset run, its clocks
+group stays open on one clock pin (69.1 ps of slew at TT against 60 ps,
+worse than before the larger driver), and no whole run has been made on
 it. The partition's utilization (54.77% against
 52 +- 2) is still missed. The top was routed in detail for one iteration
 on the routed partition's views (run t10, 27,276 violations) and stopped
@@ -55,7 +55,7 @@ corner with estimated parasitics (hold at the fast corner).
 
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | s12: slack, electrical and LVS pass in a subset run (`--only slack,electrical,clocks,lvs`, `runs/signoff_dog_stripe_s12_subset.log`), and routing in a second; clocks open (69.1 ps clock slew at TT on one pin); DRC unfinished; no whole run on s12. Whole run on s11r: SIGNOFF FAIL (22 passed) | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | sign-off subset on s12; whole runs on s11r and t4 |
+| Sign-off | SIGNOFF PASS | s12: slack, electrical and LVS pass in a subset run (`--only slack,electrical,clocks,lvs`, `runs/signoff_dog_stripe_s12_subset.log`), and routing and DRC in a second (`runs/signoff_dog_stripe_s12_routing_drc.log`); clocks open (69.1 ps clock slew at TT on one pin); no whole run on s12. Whole run on s11r: SIGNOFF FAIL (22 passed) | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | sign-off subset on s12; whole runs on s11r and t4 |
 | Setup at SS, func | no negative slack | sign-off on s12: +0.6 ps at SS in func, +9.6 ps in shift, +98.3 ps at TT, +139.4 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps after three faster Vt swaps (-7.1 ps on 9 endpoints after the route) | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); flow -13.6 ps on six endpoints in the slow check session on s11's routed views (t9) | s12 sign-off subset and flow; t9 flow |
 | Hold at SS / FF | no negative slack | sign-off on s12: +9.3 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 delay cells in the route ECO (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); flow after the hold sessions +7.6 ps at SS, -13.0 ps at FF on four endpoints (t9) | s12 sign-off subset; t9 flow |
 | Flat timing, both levels | no negative slack | func: setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift: hold -73.9 ps (SS) and -49.1 ps (FF); not run on s11r, since the top of this pass is not routed | | `make flat-timing` on s6 and t4 |
@@ -93,7 +93,7 @@ electrical and LVS groups pass in sign-off); its scan shift simulation on
 the routed netlist; the unit benches in CI.
 
 Open: clock slew at one register clock pin of the partition (69.1 ps at
-TT, run s12) and a whole sign-off run on s12, whose DRC was not read; the
+TT, run s12) and a whole sign-off run on s12; the
 partition's utilization (54.77%); the top's detailed route on the routed
 partition's views, its sign-off and flat timing across both levels; the
 layout ECO of the late change, its sign-off configurations and release
