@@ -64,7 +64,7 @@ corner with estimated parasitics (hold at the fast corner).
 | SLVT share | at most 32% | 7.11% (s6 routed), 8.2% placed (s7) | 14.58% | `make layout-check` on s6, t4 |
 | Static IR drop | 3% a rail, shared by the levels | 0.72% VDD, 0.75% VSS (s11r) | 0.744% VDD, 0.820% VSS with the new grid and an assumed bump feed (the command's drop check on t4 with only the grid rebuilt); summed with s6's 0.76%, 1.492% and 1.578% | sign-off; `make ir-check` on that trial |
 | Power at TT | | 127.6 mW (s11r; s6: 126.2 mW, SRAMs 95.6 mW) | 540.7 mW, of which the four partitions and two SRAMs take 526.6 mW | sign-off, workload run |
-| DRC | none beyond a stock block's | none beyond a stock block's on 92 of 460 windows (35,306 markers in the 14 rules that stock blocks break too, not judged; s11r) | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s11r, t4 |
+| DRC | none beyond a stock block's | none beyond a stock block's on 92 of 460 windows (35,452 markers in the 14 rules that stock blocks break too, not judged; s12 subset run; s11r alike) | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s12, t4 |
 | LVS | no short or open | passes (s12 subset run and s11r; s6: 1,661 shorts) | 1,289 shorts (t4) | sign-off |
 | Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB; s11: 1 h 58 min) | 17,334 (t4, one iteration); 27,276 after the first iteration of t10, stopped | s11, s12 router; t10 |
 | Spine delay d_ft | taken by the budgets at each corner | 134.9 ps SS, 106.3 ps TT, 88.6 ps FF, register insertion 331.5 / 250.1 / 203.8 ps (views of the routed s11; the SDC takes 136.1, 106.2 and 88.1 ps from s7's tree) | u_stripe0's registers 14.6 ps later than d_ft behind the channel registers (t9) | s11 views, t9 |
