@@ -179,8 +179,11 @@ export ROUTE_ECO_SETUP_MARGIN = 20
 export ROUTE_ECO_CLOCK_SLEW   = 76
 export ROUTE_ECO_SPLIT_LOADS  = 24
 export ROUTE_ECO_ITERATIONS   = 64
-# The route after the ECO starts from the guides for every net: an
-# incremental route of run s11s's 51 touched nets read a million
-# violations at 30% of its first iteration and 40 GB (route_eco.tcl)
-export ROUTE_ECO_REROUTE      = all
+# The route after the ECO routes the touched nets alone, with every other
+# routed net held as special metal (held_route.tcl): run s13's 9 nets
+# routed to 0 violations in a few minutes. The router's own incremental
+# mode read a million violations at 30% of its first iteration on run
+# s11s (40 GB), and ROUTE_ECO_REROUTE = all, which routes the partition
+# again from its guides, took 1 h 48 min at 14 threads (run s12).
+export ROUTE_ECO_REROUTE      = held
 

@@ -979,6 +979,14 @@ if {[info exists ::env(ROUTE_ECO_REROUTE)] && $::env(ROUTE_ECO_REROUTE) eq "all"
   utl::info FLW 1129 "$cleared nets lose their wires; the partition is routed again from its guides"
 }
 
+# With ROUTE_ECO_REROUTE = held every other routed net is held as special
+# metal for the route (held_route.tcl), and the router routes the changed
+# nets alone
+set held_mode [expr {[info exists ::env(ROUTE_ECO_REROUTE)] && $::env(ROUTE_ECO_REROUTE) eq "held"}]
+if {$held_mode} {
+  source [file join [file dirname [info script]] held_route.tcl]
+}
+
 # ============================================================================
 # Detailed routing
 # ============================================================================
@@ -994,6 +1002,9 @@ proc route_eco {} {
 # A trial can leave the changed nets globally routed (ECO_ROUTE_ITERATIONS
 # below 0), since the router needs far more memory than the rest.
 if {$::env(ECO_ROUTE_ITERATIONS) >= 0} {
+  if {$held_mode} {
+    set held_nets [held_route::hold [lmap net [touched_nets] {$net getName}]]
+  }
   route_eco
 
   # Rerouted nets can break the antenna rule again. Only the changed nets
@@ -1013,6 +1024,9 @@ if {$::env(ECO_ROUTE_ITERATIONS) >= 0} {
     repair_antennas
     claim_new_cells
     route_eco
+  }
+  if {$held_mode} {
+    held_route::release $held_nets
   }
 } else {
   utl::warn FLW 1128 "detailed routing left out; the changed nets are globally routed only"

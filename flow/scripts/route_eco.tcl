@@ -146,6 +146,7 @@ proc slowest_sink {net} {
 }
 
 set slow_leaves {}
+set macro_clock_count 0
 foreach net [expr {$corner eq "slow" ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} continue
   lassign [slowest_sink $net] worst where
@@ -161,6 +162,54 @@ foreach net $slow_leaves {
   }
   lassign [slowest_sink $net] before where
   set before_master [[$driver getMaster] getName]
+
+  # SRAM clock pins are the heaviest loads on a leaf (25 fF each on a
+  # fakeregfile) and stand at the macro's pin edge, away from the
+  # registers: on run s12 a BUFx16f leaf with two of them and eight
+  # registers still gave 69.1 ps at TT at its farthest register, since the
+  # registers' branch shares the wire to the macro. Such a leaf's macro
+  # pins get a buffer of their own beside them, fed from the net that
+  # feeds the leaf driver, so that the macro stays at the same depth of
+  # the tree and the leaf keeps only its registers. The extracted wire to
+  # the macro stays on the old leaf until the route, so its slew is not
+  # estimated again here; the sessions after the route read it.
+  set macro_pins {}
+  set register_pins 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm } else { incr register_pins }
+  }
+  if {[llength $macro_pins] && $register_pins} {
+    incr macro_clock_count
+    set name "route_eco_macro_clock$macro_clock_count"
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach iterm $macro_pins {
+      lappend pins [sta::find_pin [$iterm getName]]
+      lassign [location_of [lindex $pins end]] x y
+      incr sx $x
+      incr sy $y
+    }
+    set x [expr {double($sx) / [llength $pins] / $dbu}]
+    set y [expr {double($sy) / [llength $pins] / $dbu}]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    set inst [driver_cell_of [lindex $pins 0]]
+    set parent [[$driver findITerm A] getNet]
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $parent
+    set macro_net [[lindex $macro_pins 0] getNet]
+    $macro_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $macro_net setNonDefaultRule [$net getNonDefaultRule] }
+    lappend added $inst
+    puts $record "added [[$inst getMaster] getName] [$inst getName] macro clock [$net getName] [llength $pins] pins from [$parent getName]"
+    utl::info FLW 1163 [format "clock leaf %s: %d macro clock pins to %s on %s, %d registers stay; slowest sink %.1f ps (%s) before" \
+      [$net getName] [llength $pins] [$inst getName] [$parent getName] $register_pins $before $where]
+    continue
+  }
+
   set after $before
   while {$after > $::env(ROUTE_ECO_CLOCK_SLEW)} {
     if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> size flavour]} {
@@ -402,8 +451,12 @@ if {$::env(ROUTE_ECO_REROUTE) eq "all"} {
     }
   }
   utl::info FLW 1161 "$cleared nets lose their wires; the partition is routed again from its guides"
+} elseif {$::env(ROUTE_ECO_REROUTE) eq "held"} {
+  # Every other routed net is held as special metal for the route
+  # (held_route.tcl), so that the router routes the touched nets alone
+  source [file join [file dirname [info script]] held_route.tcl]
 } elseif {$::env(ROUTE_ECO_REROUTE) ne "touched"} {
-  utl::error FLW 1162 "ROUTE_ECO_REROUTE is all or touched, not '$::env(ROUTE_ECO_REROUTE)'"
+  utl::error FLW 1162 "ROUTE_ECO_REROUTE is all, held or touched, not '$::env(ROUTE_ECO_REROUTE)'"
 }
 
 # ----------------------------------------------------------------------------
@@ -418,6 +471,9 @@ if {$::env(ROUTE_ECO_ITERATIONS) < 0} {
   exit
 }
 
+if {$::env(ROUTE_ECO_REROUTE) eq "held"} {
+  set held_nets [held_route::hold [array names touched_net]]
+}
 source [file join [file dirname [info script]] incremental_route.tcl]
 set route_args [incremental_route_arguments $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt \
                   $::env(ROUTE_ECO_ITERATIONS)]
@@ -437,6 +493,10 @@ proc antenna_violations {} {
 for {set round 0} {$round < 3 && [antenna_violations] > 0} {incr round} {
   repair_antennas
   incremental_route $route_args $::env(LOG_DIR)/5_5_route_eco_router.log
+}
+
+if {$::env(ROUTE_ECO_REROUTE) eq "held"} {
+  held_route::release $held_nets
 }
 
 filler_placement $::env(FILL_CELLS)
