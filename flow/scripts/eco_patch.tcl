@@ -492,7 +492,23 @@ proc net_pins {net} {
   foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
   return [lsort $pins]
 }
-foreach inst [$block getInsts] { set frozen_cell([$inst getName]) 1 }
+foreach inst [$block getInsts] {
+  set frozen_cell([$inst getName]) 1
+  set frozen_master([$inst getName]) [[$inst getMaster] getName]
+}
+
+# Frozen cells that the repair gave another master; a larger one must be
+# legalised with the new cells (DPL-0033 on the first attempt on run s13)
+proc resized_cells {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::frozen_master($name)] && $::frozen_master($name) ne [[$inst getMaster] getName]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
 foreach net [$block getNets] { set frozen_pins([$net getName]) [net_pins $net] }
 
 remove_fillers
@@ -502,6 +518,27 @@ global_route -start_incremental
 
 set added   {}
 set removed {}
+
+# The scan-enable tree's nets and buffers are do-not-touch, so that repair
+# leaves the designed tree alone, and odb refuses to connect a pin to such
+# a net (ODB-0373: a new register's scan enable, on the first ECO attempt
+# on run s13). The flags are lifted for the patch and set again before
+# placement and repair.
+set untouchable_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend untouchable_nets [$net getName]
+    $net setDoNotTouch 0
+  }
+}
+set untouchable_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable_insts [$inst getName]
+    $inst setDoNotTouch 0
+  }
+}
+utl::info FLW 1130 "[llength $untouchable_nets] do-not-touch nets and [llength $untouchable_insts] cells opened for the patch"
 
 proc new_net {name} {
   set net [odb::dbNet_create $::block "eco_$name"]
@@ -770,6 +807,15 @@ foreach name $gone_state {
 sweep $dropped
 utl::info FLW 1112 "[llength $added] cells added, [llength $removed] removed, $matched_by_value nets matched by value"
 
+foreach name $untouchable_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
+foreach name $untouchable_insts {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
+}
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -830,8 +876,9 @@ proc claim_new_cells {} {
 
 proc legalise_new_cells {} {
   set held {}
+  foreach name [resized_cells] { set resized($name) 1 }
   foreach inst [$::block getInsts] {
-    if {[info exists ::new_cell([$inst getName])]} continue
+    if {[info exists ::new_cell([$inst getName])] || [info exists resized([$inst getName])]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
@@ -919,8 +966,17 @@ report_endpoints "before repair"
 set touched [touched_nets]
 foreach net [$block getNets] { $net setDoNotTouch 1 }
 foreach net $touched { $net setDoNotTouch 0 }
+# A buffer ahead of some loads of a changed net rewires those loads, which
+# odb refuses on a do-not-touch cell (RSZ-3006 on the first attempt on
+# run s13), so every cell on a changed net stays free: the resizer may
+# then also size a frozen cell there, which the instance count sees.
+foreach net $touched {
+  foreach iterm [$net getITerms] { set on_changed_net([[$iterm getInst] getName]) 1 }
+}
 foreach inst [$block getInsts] {
-  if {![info exists new_cell([$inst getName])]} { $inst setDoNotTouch 1 }
+  if {![info exists new_cell([$inst getName])] && ![info exists on_changed_net([$inst getName])]} {
+    $inst setDoNotTouch 1
+  }
 }
 utl::info FLW 1114 "[llength $touched] nets changed"
 
@@ -929,6 +985,15 @@ repair_design_helper
 repair_timing_helper -setup
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+# The frozen design's own do-not-touch flags stand again
+foreach name $untouchable_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
+foreach name $untouchable_insts {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
+}
 
 # Hold is mended at the changed endpoints alone, with a buffer ahead of
 # each pin that is still short, since the resizer stops on a net whose
@@ -1044,6 +1109,9 @@ set record [open $::env(RESULTS_DIR)/eco_cells.txt w]
 foreach endpoint $changed { puts $record "endpoint [join $endpoint /]" }
 foreach inst $added { puts $record "added    [$inst getName] [[$inst getMaster] getName]" }
 foreach name $removed { puts $record "removed  $name" }
+foreach name [resized_cells] {
+  puts $record "resized  $name $frozen_master($name) [[[$block findInst $name] getMaster] getName]"
+}
 foreach name $gone_state {
   if {[$block findInst $name] ne "NULL"} { puts $record "kept     $name" }
 }
@@ -1055,6 +1123,7 @@ puts $record "\[frozen\]"
 puts $record "except = \["
 puts $record "  'eco_*',"
 foreach name [lsort -unique $removed] { puts $record "  '[string map {\\ {}} $name]'," }
+foreach name [resized_cells] { puts $record "  '[string map {\\ {}} $name]'," }
 puts $record "\]"
 close $record
 utl::info FLW 1118 "[llength $added] cells added, [llength $removed] removed; list in eco_cells.txt"

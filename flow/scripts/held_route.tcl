@@ -151,11 +151,13 @@ proc held_route::hold {changed_names} {
   foreach name $changed_names { set changed($name) 1 }
   set held {}
   set boxes 0
+  set ordered 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
     if {[info exists changed([$net getName])]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    if {[$net isWireOrdered]} { incr ordered }
     set shapes [wire_shapes $wire]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
@@ -182,6 +184,13 @@ proc held_route::hold {changed_names} {
     lappend held [list $net $wire $guides]
   }
   utl::info FLW 1170 "held_route: [llength $held] routed nets held as $boxes special boxes"
+
+  # The router writes a segment a path and leaves the net unordered. An
+  # ordered wire was rewritten in this session (the extractor does so),
+  # and its GDS differs from the database at some wire ends (run s13)
+  if {$ordered > 0} {
+    utl::error FLW 1173 "held_route: $ordered held nets have wires reordered in this session; extract in a session of its own"
+  }
 
   # The router takes the pin access of the last route from the database
   # and computes only what is new; with held nets among them it then

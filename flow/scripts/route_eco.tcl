@@ -57,10 +57,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {![info exists ::env(RCX_RULES)] || ![file exists $::env(RCX_RULES)]} {
   utl::error FLW 1143 "no extraction rules (RCX_RULES)"
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted in a session of its own (extract_spef.tcl), since the
+# extractor reorders the wires of the database that it reads, and a held
+# route gives the untouched nets back the wires that this session holds
 set spef $::env(OBJECTS_DIR)/5_5_route_eco_slow.spef
-write_spef $spef
+set ::env(EXTRACT_ODB)  $::env(RESULTS_DIR)/$::env(ROUTE_ECO_START)
+set ::env(EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] extract_spef.tcl] > $::env(LOG_DIR)/5_5_route_eco_extract.log 2>@1
 read_spef $spef
 
 proc ps {value} { return [sta::time_sta_ui $value] }
