@@ -359,6 +359,46 @@ End of line             1,129 313   271   25    0
 Cut spacing (V3 to V6)                          692
 ======================= ===== ===== ===== ===== =====
 
+Top route (run t11). The same global route, routed again at 13 threads,
+read the same 27,276 violations after the first iteration (1 h 01 min)
+and stalled at the same three progress steps. The kernel's
+out-of-memory killer ended it 50 minutes into the second iteration at
+29.7 GB, when the partition's jobs beside it had been allowed 19 GB. Run
+t4's markers lay 95% in the top region west of x = 100 um, which holds
+66,646 cells and both top SRAMs (run t9); the top routes with the
+platform's uniform layer adjustment and a density of 0.65, not the
+partition's settings (``runs/top_t11.rst``).
+
+Clock slew at an SRAM leaf (runs s13, s14). The larger leaf driver of
+run s12 left ``u_counter.u_sc1.rdata[39]`` at 69.1 ps of clock slew at TT.
+Read in the routed database, its leaf drives eight registers and a dummy
+load within 8 um of the driver and the two clock pins of the fakeregfile
+``u_sc1.u_macro`` (25 fF each) 10.8 um away at the macro's pin edge; the
+register's branch hangs off the M2 and M3 trunk to the macro, whose
+resistance and 50 fF of pins set the edge whatever the driver. The
+route ECO now gives such a leaf's SRAM pins a buffer of their own at the
+pins, fed from the leaf driver's own input net, so that the SRAM keeps
+its depth in the tree; this is the third attempt on the class, after the
+tree's leaf balance (s7) and the larger driver (s12).
+
+Route ECO by held route. Routing the partition again in full for a few
+changed nets took 1 h 48 min at 14 threads (s12), and the router's own
+incremental mode was not usable at this size. ``held_route.tcl`` copies
+every untouched routed net into special boxes for the length of the
+route, detaches its wire and guides, and gives them back afterwards, so
+that the router routes the touched nets alone. Run s13 routed its nine
+nets so to 0 violations in about 10 minutes at 3 threads, after one
+attempt that the router ended with a segmentation fault while writing
+back the pin access that it had taken from the database (cleared before
+the route since). Sign-off's LVS group then found 28 wire ends on M2 in
+run s13's database that its GDS lacked, a few nm each: the route ECO's
+in-session extraction had reordered every wire into chained paths, whose
+DEF ends the GDS writer read differently, and the held nets had kept
+those wires. Run s14 repeats the ECO with the extraction in a session of
+its own (``extract_spef.tcl``); the held route now stops on any held net
+whose wire was reordered, and it stopped so on the ECO trial that
+started from run s13's database.
+
 7. Tests and proofs
 ===================
 

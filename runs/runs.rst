@@ -41,6 +41,9 @@ t8      dog_top      hold (stop)   -56.8       n/a          -10.3      n/a      
 t9      dog_top      global route  -13.6       n/a          -13.0      0        n/a    n/a
 t10     dog_top      detail (stop) n/a         n/a          n/a        0        27,276 n/a
 s12     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
+t11     dog_top      detail (kill) n/a         n/a          n/a        0        27,276 n/a
+s13     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
+s14     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -68,3 +71,13 @@ session's, since the stock report after global routing mixes corners.
 Run t10 routed run t9 in detail and was stopped in its second iteration
 (its DRC column is the first iteration's count). Run s12 is run s11s
 with the route ECO's cells, routed again from its guides.
+
+Run t11 routed run t9 in detail again at 13 threads; the kernel ended it
+for memory in its second iteration (its DRC column is the first
+iteration's count, the same as run t10's). Run s13 is run s12 after a
+second route ECO whose nine touched nets were routed alone among the
+held wires of the rest; its in-session extraction had reordered those
+wires, and sign-off's LVS group found 28 wire ends of the database
+missing from its GDS. Run s14 is the same ECO on run s12 with the
+extraction in a session of its own, so that every held wire comes back
+as the router wrote it.
