@@ -131,3 +131,38 @@ stage wrote the GDS, ``make layout-check`` reads 54.77% and SLVT 9.35%,
 and the scan shift simulation passes on the final netlist (32 chains,
 18,092 flops).
 
+7. Sign-off of run s14
+======================
+
+The whole ``signoff run`` on run s14 (``-j 6``, ``--record``,
+``runs/signoff_dog_stripe_s14.log``) gave SIGNOFF FAIL with 27 groups
+passed, among them lock, design, bench, coverage, mutants, gatesim,
+equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
+drc, lvs, corners, parasitics, slack, electrical, sdc, constrained,
+exceptions, goals and faults. Two groups failed:
+
+- clocks: its only failing item was the pending row ``dog_stripe:clocks``,
+  under which nothing failed any more; the worst clock slew is 51.1 ps at
+  TT (``u_counter.u_sc0.wdata_q[40]``; run s12: 69.1 ps), and port skew
+  is 24.4 ps at SS against 46.9. The row is removed.
+- routing: one M3 corner-spacing violation at (186.399, 126.798) um
+  between ``net6308``, the input of the new delay cell
+  ``route_eco_delay119346``, which the held route drew, and the held net
+  ``_016742_`` (a scan input). The router had reported no violation; it
+  saw the held net only as special metal. It stands in
+  ``signoff/pending``.
+
+============================= ============= ============= =============
+Sign-off, run s14             SS            TT            FF
+============================= ============= ============= =============
+Setup, func (registers)       +0.6 ps       +230.1 ps     +347.8 ps
+Setup at output ports         +9.6 ps       +98.3 ps      +139.2 ps
+Hold, func and shift          +14.7 ps      +11.1 ps      +0.9 ps
+Clock slew, worst             n/a           51.1 ps       n/a
+Port skew (func)              24.4 ps       17.1 ps       13.3 ps
+============================= ============= ============= =============
+
+IR drop is 0.793% on VDD (at the new macro clock buffer) and 0.754% on
+VSS, power 127.6 mW at TT on the workload, and DRC finds nothing beyond
+a stock block's on the 92 windows that the deck ran.
+

@@ -15,7 +15,9 @@ The picture shows `dog_top` at global route (run t5, wires hidden): the
 top region at the west end with the two measurement SRAMs, the channels,
 and the four partitions as abstracts. The routed partition is pictured in
 `runs/pictures/stripe_s12_final.png` (run s12, wires hidden), and its
-worst setup path at SS in `runs/pictures/stripe_s12_worst_path.png`.
+worst setup path at SS in `runs/pictures/stripe_s12_worst_path.png`; run
+s14, the partition of record, is run s12 with three more cells, and its
+worst path is the same one.
 
 ## Status
 
@@ -30,23 +32,30 @@ Its partition, run s11, was routed with no router violation and
 repaired by Vt swaps (run s11r). A route ECO stage then added the cells
 that swaps cannot: 16 delay cells at the west inputs, buffers that split
 two slow nets, and larger drivers on four clock leaves, and routed the
-partition again from its guides (run s12, 0 router violations). On run
-s12 the sign-off command's slack, electrical and LVS groups pass in a
-subset run (setup +0.6 ps and hold +9.3 ps at SS, hold +0.9 ps at FF);
-its routing and DRC groups pass in a second subset run, its clocks
-group stays open on one clock pin (69.1 ps of slew at TT against 60 ps,
-worse than before the larger driver), and no whole run has been made on
-it. The partition's utilization (54.77% against
-52 +- 2) is still missed. The top was routed in detail for one iteration
-on the routed partition's views (run t10, 27,276 violations) and stopped
-for machine time, so it has no complete route yet. Every known miss stands in `signoff/pending`.
+partition again from its guides (run s12, 0 router violations). A second
+route ECO gave the SRAM clock pins of one slow clock leaf a buffer of
+their own and routed only its nine touched nets, with every other wire
+held (run s14). The whole `signoff run` on run s14 is SIGNOFF FAIL with
+27 groups passed: slack, electrical, clocks (worst clock slew 51.1 ps
+at TT), LVS, DRC, IR, power, the bench, coverage, mutants, gate-level
+simulation and equivalence pass; routing fails on one M3 corner-spacing
+violation between a wire that the second route ECO drew and a held
+wire, and clocks failed only on its pending row, which the run showed
+to be mended and which is removed (`runs/signoff_dog_stripe_s14.log`).
+The partition's utilization (54.77% against 52 +- 2) is still missed.
+The top has no complete route: run t10 was stopped for machine time and
+run t11 was ended by the kernel for memory in the second router
+iteration (27,276 violations after the first). Every known miss stands
+in `signoff/pending`.
 
 The late change (a cell whose conflict exceeds 7/8 resets to unknown) is
 specified in plan section 13, reviewed (`doc/design_review.rst`, R17 to
 R25), and kept as patches in `eco/`, with which the bench, coverage and
-mutants pass on the changed design. Its layout ECO has not been run:
-like the route ECO, it needs a full route of the partition (about two
-hours alone on the machine).
+mutants pass on the changed design. Its layout ECO now routes only the changed
+nets (held route); a trial on run s13 ran the patch to +10.4 ps of setup
+on placement parasitics (356 cells added, 111 removed), and the runs on
+run s14 were ended by the memory limits of this pass, so no ECO layout
+exists yet.
 
 The table gives each target against the latest measured result and the
 run that produced it. Sign-off figures are those of the first whole runs
@@ -55,24 +64,24 @@ corner with estimated parasitics (hold at the fast corner).
 
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | s12: slack, electrical and LVS pass in a subset run (`--only slack,electrical,clocks,lvs`, `runs/signoff_dog_stripe_s12_subset.log`), and routing and DRC in a second (`runs/signoff_dog_stripe_s12_routing_drc.log`); clocks open (69.1 ps clock slew at TT on one pin); no whole run on s12. Whole run on s11r: SIGNOFF FAIL (22 passed) | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | sign-off subset on s12; whole runs on s11r and t4 |
-| Setup at SS, func | no negative slack | sign-off on s12: +0.6 ps at SS in func, +9.6 ps in shift, +98.3 ps at TT, +139.4 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps after three faster Vt swaps (-7.1 ps on 9 endpoints after the route) | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); flow -13.6 ps on six endpoints in the slow check session on s11's routed views (t9) | s12 sign-off subset and flow; t9 flow |
-| Hold at SS / FF | no negative slack | sign-off on s12: +9.3 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 delay cells in the route ECO (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); flow after the hold sessions +7.6 ps at SS, -13.0 ps at FF on four endpoints (t9) | s12 sign-off subset; t9 flow |
+| Sign-off | SIGNOFF PASS | whole run on s14: SIGNOFF FAIL, 27 passed; failed routing (one M3 corner spacing at a route-ECO wire) and clocks (only its pending row, removed); `runs/signoff_dog_stripe_s14.log` | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | whole runs on s14 and t4 |
+| Setup at SS, func | no negative slack | sign-off on s14: +0.6 ps at SS in func (ports +9.6 ps), +9.6 ps in shift, +98.3 ps at TT, +139.2 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); flow -13.6 ps on six endpoints in the slow check session on s11's routed views (t9) | s14 sign-off and flow; t9 flow |
+| Hold at SS / FF | no negative slack | sign-off on s14: +14.7 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 + 2 delay cells in the route ECOs (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); flow after the hold sessions +7.6 ps at SS, -13.0 ps at FF on four endpoints (t9) | s14 sign-off; t9 flow |
 | Flat timing, both levels | no negative slack | func: setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift: hold -73.9 ps (SS) and -49.1 ps (FF); not run on s11r, since the top of this pass is not routed | | `make flat-timing` on s6 and t4 |
-| Partition utilization | 52% | 54.77% of 43,746 um2 routed (s12; s11r 54.76%, s6 55.78%), 0.77 points over the band's top | | `make layout-check` on s12 |
+| Partition utilization | 52% | 54.77% of 43,746 um2 routed (s14; s12 54.77%, s11r 54.76%, s6 55.78%), 0.77 points over the band's top | | `make layout-check` on s14 |
 | Channels | at most 12 um | | 10.0 um, 9.99 um to the top region | `make layout-check` on t4 |
 | SLVT share | at most 32% | 7.11% (s6 routed), 8.2% placed (s7) | 14.58% | `make layout-check` on s6, t4 |
-| Static IR drop | 3% a rail, shared by the levels | 0.72% VDD, 0.75% VSS (s11r) | 0.744% VDD, 0.820% VSS with the new grid and an assumed bump feed (the command's drop check on t4 with only the grid rebuilt); summed with s6's 0.76%, 1.492% and 1.578% | sign-off; `make ir-check` on that trial |
-| Power at TT | | 127.6 mW (s11r; s6: 126.2 mW, SRAMs 95.6 mW) | 540.7 mW, of which the four partitions and two SRAMs take 526.6 mW | sign-off, workload run |
-| DRC | none beyond a stock block's | none beyond a stock block's on 92 of 460 windows (35,452 markers in the 14 rules that stock blocks break too, not judged; s12 subset run; s11r alike) | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s12, t4 |
-| LVS | no short or open | passes (s12 subset run and s11r; s6: 1,661 shorts) | 1,289 shorts (t4) | sign-off |
-| Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB; s11: 1 h 58 min) | 17,334 (t4, one iteration); 27,276 after the first iteration of t10, stopped | s11, s12 router; t10 |
-| Spine delay d_ft | taken by the budgets at each corner | 134.9 ps SS, 106.3 ps TT, 88.6 ps FF, register insertion 331.5 / 250.1 / 203.8 ps (views of the routed s11; the SDC takes 136.1, 106.2 and 88.1 ps from s7's tree) | u_stripe0's registers 14.6 ps later than d_ft behind the channel registers (t9) | s11 views, t9 |
+| Static IR drop | 3% a rail, shared by the levels | 0.79% VDD, 0.75% VSS (s14) | 0.744% VDD, 0.820% VSS with the new grid and an assumed bump feed (the command's drop check on t4 with only the grid rebuilt); summed with s6's 0.76%, 1.492% and 1.578% | sign-off; `make ir-check` on that trial |
+| Power at TT | | 127.6 mW (s14; s6: 126.2 mW, SRAMs 95.6 mW) | 540.7 mW, of which the four partitions and two SRAMs take 526.6 mW | sign-off, workload run |
+| DRC | none beyond a stock block's | none beyond a stock block's on 92 of 460 windows (35,452 markers in the 14 rules that stock blocks break too, not judged; s14) | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s14, t4 |
+| LVS | no short or open | passes (s14; s13 failed on 28 wire ends missing from its GDS; s6: 1,661 shorts) | 1,289 shorts (t4) | sign-off |
+| Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB); 0 after two for the nine nets of s14's held route; sign-off's routing group finds one M3 corner spacing on s14 | 17,334 (t4, one iteration); 27,276 after the first iteration of t10 and t11, neither complete | s12, s14 router and sign-off; t10, t11 |
+| Spine delay d_ft | taken by the budgets at each corner | 135.1 ps SS, 106.5 ps TT, 88.8 ps FF, register insertion 331.7 / 250.3 / 204.0 ps (views of the routed s13, one session a corner; the SDC takes 136.1, 106.2 and 88.1 ps from s7's tree) | u_stripe0's registers 14.6 ps later than d_ft behind the channel registers (t9) | s13 views, t9 |
 | Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 79,262 at synthesis, 98,397 instances after the tree (s11) | 52,445 at synthesis (t5) | flow synthesis; sign-off size passes |
 | Tile time | 9,500 cycles at one lane | | 8,944 | bench `test=workload` |
 | Latency top to partition | at most 6 cycles | | 4 to `u_stripe3` | `make latency-check` |
 | Latency between partitions | at most 4 cycles | 1 | | `make latency-check` |
-| Scan | 16 + 16 segments, 17 chains | 32 segments, 18,092 flops: shift simulation passes on the final netlist (s12) | 17 chains, 83,908 flops with the partitions: passes on the final netlists (t4) | `make scan-sim-stripe scan-sim-top` |
+| Scan | 16 + 16 segments, 17 chains | 32 segments, 18,092 flops: shift simulation passes on the final netlist (s14) | 17 chains, 83,908 flops with the partitions: passes on the final netlists (t4) | `make scan-sim-stripe scan-sim-top` |
 | Reset | no control output unknown | | passes (three resets) | `make reset-sim` |
 
 ## What is closed and what is open
@@ -86,14 +95,15 @@ order by clock leaf and a scan-enable tree; the top's grid and supply
 feed; hold at the top in one-corner sessions; the tile time (8,944
 cycles); the bench assertion and proof behind the false path to the
 partitions' scan inputs; the project's checks with their bad inputs; a
-complete detailed route of the partition (runs s11 and s12, no router
-violation, LVS clean in sign-off); the partition's setup, hold and slew
-after the post-route swaps and the route ECO (run s12, whose slack,
-electrical and LVS groups pass in sign-off); its scan shift simulation on
-the routed netlist; the unit benches in CI.
+complete detailed route of the partition (runs s11, s12 and s14, LVS
+clean in sign-off); the partition's setup, hold, slew and clock slew
+after the post-route swaps and the route ECOs (run s14, whose slack,
+electrical, clocks, LVS, DRC and IR groups pass in a whole sign-off
+run); a route ECO that routes only its changed nets; its scan shift
+simulation on the routed netlist; the unit benches in CI.
 
-Open: clock slew at one register clock pin of the partition (69.1 ps at
-TT, run s12) and a whole sign-off run on s12; the
+Open: one M3 corner-spacing violation in the partition's routing (run
+s14), which keeps its whole sign-off run at SIGNOFF FAIL; the
 partition's utilization (54.77%); the top's detailed route on the routed
 partition's views, its sign-off and flat timing across both levels; the
 layout ECO of the late change, its sign-off configurations and release
