@@ -413,8 +413,9 @@ Whole run                        none          FAIL, 27 passed
 The one routing violation lies between the held route's wire to a new
 delay cell and a held scan net; the router had read 0 violations with
 the held nets standing as special metal, so a held route must also be
-judged by the sign-off routing group, and the nets beside its new wires
-routed again with them where it fails.
+judged by the sign-off routing group. Run s15 routed both nets again as
+ordinary nets (``ROUTE_ECO_EXTRA_NETS``), and sign-off's routing group
+then found no violation; slack, electrical and LVS were unchanged.
 
 7. Tests and proofs
 ===================

@@ -44,6 +44,7 @@ s12     dog_stripe   post-route    +0.6        0            +0.9       0        
 t11     dog_top      detail (kill) n/a         n/a          n/a        0        27,276 n/a
 s13     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
 s14     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
+s15     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -81,3 +82,7 @@ wires, and sign-off's LVS group found 28 wire ends of the database
 missing from its GDS. Run s14 is the same ECO on run s12 with the
 extraction in a session of its own, so that every held wire comes back
 as the router wrote it.
+
+Run s15 is run s14 with the two nets of its one sign-off routing
+violation routed again as ordinary nets among the held wires of the
+rest (``ROUTE_ECO_EXTRA_NETS``).

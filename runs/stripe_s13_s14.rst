@@ -166,3 +166,19 @@ IR drop is 0.793% on VDD (at the new macro clock buffer) and 0.754% on
 VSS, power 127.6 mW at TT on the workload, and DRC finds nothing beyond
 a stock block's on the 92 windows that the deck ran.
 
+8. Run s15
+==========
+
+Run s15 is run s14 through the route ECO once more with
+``ROUTE_ECO_EXTRA_NETS = "net6308 _016742_"``: the two nets of the
+corner-spacing violation lost their wires and were routed as ordinary
+nets among the 90,650 held ones (2 router violations after the first
+iteration, 0 after the second, at 6 threads). The stage found nothing
+else to edit. The post-route sessions read the same figures as run s14,
+and the final stage wrote the GDS. A subset run
+(``--only routing,lvs,slack,electrical``,
+``runs/signoff_dog_stripe_s15_subset.log``) passed LVS, slack and
+electrical with run s14's figures to the picosecond, and its routing
+group's only failing item was the pending row, under which nothing fails
+any more (0 rule violations); the row is removed. Run s15 has had no
+whole sign-off run, so the partition's verdict of record is run s14's.

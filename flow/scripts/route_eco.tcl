@@ -427,6 +427,19 @@ foreach inst [concat $added $resized] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { set touched_net([$net getName]) $net }
   }
 }
+# Nets named in ROUTE_ECO_EXTRA_NETS are routed again as well: a
+# violation that sign-off's routing group finds between a held route's
+# wire and a held net (run s14) is routed again with both nets free
+if {[info exists ::env(ROUTE_ECO_EXTRA_NETS)]} {
+  foreach name $::env(ROUTE_ECO_EXTRA_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1164 "ROUTE_ECO_EXTRA_NETS names $name, which is no net"
+    }
+    set touched_net($name) $net
+    utl::info FLW 1165 "$name is routed again as named"
+  }
+}
 set rerouted 0
 foreach name [array names touched_net] {
   set net $touched_net($name)

@@ -1,0 +1,83 @@
+.. ============================================================================
+.. eco.rst                    Late change as an ECO on the routed partition
+.. ============================================================================
+
+=====================================
+Late change: ECO on the partition
+=====================================
+
+The late change (a cell whose conflict exceeds 7/8 resets to unknown) is
+specified in plan section 13 and kept as patches in ``eco/``. This record
+follows its layout ECO (``make eco-layout``, ``eco_patch.tcl``) on the
+routed partition. No ECO layout has been completed yet, so nothing here
+is signed off, and the ECO's instance count against 3% has not been
+taken on a routed ECO database.
+
+1. Attempts
+===========
+
+All attempts start from the frozen partition's final database and the
+changed RTL's synthesis (``make eco-synth``, the same settings as the
+frozen partition).
+
+============ ========== ==============================================
+Attempt      Start      Result
+============ ========== ==============================================
+1            run s13    stopped at ODB-0373: a new register's scan
+                        enable is a do-not-touch net of the scan-enable
+                        tree
+2            run s13    stopped at RSZ-3006: repair could not put a
+                        buffer ahead of loads on do-not-touch cells
+3            run s13    stopped at DPL-0033: frozen cells that repair
+                        had upsized overlapped their neighbours
+4            run s13    patch and repair done; stopped, as it should, at
+                        FLW-1173 (run s13's wires were reordered)
+5            run s14    ended by its memory group (12 GB) early in the
+                        router's first iteration
+6            run s14    ended by its memory group (16 GB) at 70% of the
+                        router's first iteration (1,320 violations)
+7            run s14    memory group of 22 GB; see section 3
+============ ========== ==============================================
+
+Each stop was mended in the script: the do-not-touch flags are lifted
+for the patch and set again before repair, every cell on a changed net
+stays free for repair, and resized frozen cells are legalised with the
+new ones and listed in ``frozen_except.toml``.
+
+2. The patch
+============
+
+The session's own lines (attempt 7, the same as attempts 4 to 6):
+
+::
+
+   [INFO FLW-1101] 38692 endpoints, 5278 restructured with the same
+                   function, 188 changed
+   [INFO FLW-1102] 12 registers added, 131 removed by the new netlist,
+                   3 numbered ones paired
+   [INFO FLW-1112] 356 cells added, 111 removed, 7 nets matched by value
+   [INFO FLW-1127] new cells from the nearer cm macro: median 61.1 um,
+                   most 82.9 um
+   [INFO FLW-1115] before repair: worst setup -238.6 ps, hold 3.3 ps
+   [INFO FLW-1115] after repair: worst setup 10.4 ps, hold 3.3 ps
+   [INFO FLW-1116] 763 nets changed, 0 of them still had wires
+
+Timing here is on placement parasitics. Weaknesses read from the log:
+the 131 registers that the new netlist drops are all still read by
+frozen logic and stay (FLW-1105); the 12 new registers are on no scan
+chain (FLW-1109); and the new cells stand a median 61.1 um from the
+nearer cell-mass SRAM, not beside ``cm0`` and ``cm1`` as the plan asks.
+
+3. Route
+========
+
+The 763 changed nets are routed among the held wires of the other
+90,148 nets (``held_route.tcl``). Attempt 7's router, at 3 threads and
+up to 16.6 GB, read 2,195 violations after its first iteration, 752
+after the second, 347 after the eighth and 146 after the sixteenth, and
+was still running when this record was written; its end, the ECO's
+final stage, the instance count (``make eco-count``) and the ECO's
+sign-off are not part of it. Run s14's own route ECO showed that the
+router does not see every rule against held metal (one M3 corner
+spacing in sign-off), so the ECO's route must also pass sign-off's
+routing group.

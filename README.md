@@ -42,6 +42,10 @@ simulation and equivalence pass; routing fails on one M3 corner-spacing
 violation between a wire that the second route ECO drew and a held
 wire, and clocks failed only on its pending row, which the run showed
 to be mended and which is removed (`runs/signoff_dog_stripe_s14.log`).
+Run s15 routed those two nets again; in a subset run its routing group
+finds no violation and slack, electrical and LVS pass with run s14's
+figures (`runs/signoff_dog_stripe_s15_subset.log`), but it has had no
+whole run, so the partition is not signed off.
 The partition's utilization (54.77% against 52 +- 2) is still missed.
 The top has no complete route: run t10 was stopped for machine time and
 run t11 was ended by the kernel for memory in the second router
@@ -53,9 +57,10 @@ specified in plan section 13, reviewed (`doc/design_review.rst`, R17 to
 R25), and kept as patches in `eco/`, with which the bench, coverage and
 mutants pass on the changed design. Its layout ECO now routes only the changed
 nets (held route); a trial on run s13 ran the patch to +10.4 ps of setup
-on placement parasitics (356 cells added, 111 removed), and the runs on
-run s14 were ended by the memory limits of this pass, so no ECO layout
-exists yet.
+on placement parasitics (356 cells added, 111 removed), and the seventh
+attempt, on run s14, was still routing its 763 changed nets (146 router
+violations after 16 iterations) when this pass ended, so no ECO layout
+exists yet (`runs/eco.rst`).
 
 The table gives each target against the latest measured result and the
 run that produced it. Sign-off figures are those of the first whole runs
@@ -64,7 +69,7 @@ corner with estimated parasitics (hold at the fast corner).
 
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | whole run on s14: SIGNOFF FAIL, 27 passed; failed routing (one M3 corner spacing at a route-ECO wire) and clocks (only its pending row, removed); `runs/signoff_dog_stripe_s14.log` | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | whole runs on s14 and t4 |
+| Sign-off | SIGNOFF PASS | whole run on s14: SIGNOFF FAIL, 27 passed; failed routing (one M3 corner spacing at a route-ECO wire) and clocks (only its pending row, removed); `runs/signoff_dog_stripe_s14.log`. s15 (the two nets routed again): routing, LVS, slack and electrical pass in a subset run; no whole run | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | whole runs on s14 and t4 |
 | Setup at SS, func | no negative slack | sign-off on s14: +0.6 ps at SS in func (ports +9.6 ps), +9.6 ps in shift, +98.3 ps at TT, +139.2 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); flow -13.6 ps on six endpoints in the slow check session on s11's routed views (t9) | s14 sign-off and flow; t9 flow |
 | Hold at SS / FF | no negative slack | sign-off on s14: +14.7 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 + 2 delay cells in the route ECOs (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); flow after the hold sessions +7.6 ps at SS, -13.0 ps at FF on four endpoints (t9) | s14 sign-off; t9 flow |
 | Flat timing, both levels | no negative slack | func: setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift: hold -73.9 ps (SS) and -49.1 ps (FF); not run on s11r, since the top of this pass is not routed | | `make flat-timing` on s6 and t4 |
@@ -102,9 +107,9 @@ electrical, clocks, LVS, DRC and IR groups pass in a whole sign-off
 run); a route ECO that routes only its changed nets; its scan shift
 simulation on the routed netlist; the unit benches in CI.
 
-Open: one M3 corner-spacing violation in the partition's routing (run
-s14), which keeps its whole sign-off run at SIGNOFF FAIL; the
-partition's utilization (54.77%); the top's detailed route on the routed
+Open: a whole sign-off run on run s15, whose two rerouted nets mend the
+one routing violation of run s14's whole run; the partition's
+utilization (54.77%); the top's detailed route on the routed
 partition's views, its sign-off and flat timing across both levels; the
 layout ECO of the late change, its sign-off configurations and release
 1.0. Each known miss stands in `signoff/pending`.
