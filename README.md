@@ -42,11 +42,10 @@ simulation and equivalence pass; routing fails on one M3 corner-spacing
 violation between a wire that the second route ECO drew and a held
 wire, and clocks failed only on its pending row, which the run showed
 to be mended and which is removed (`runs/signoff_dog_stripe_s14.log`).
-Run s15 routed those two nets again; in a subset run its routing group
-finds no violation and slack, electrical and LVS pass with run s14's
-figures (`runs/signoff_dog_stripe_s15_subset.log`), but it has had no
-whole run, so the partition is not signed off.
-The partition's utilization (54.77% against 52 +- 2) is still missed.
+Run s15 routed those two nets again, and its whole `signoff run` is
+SIGNOFF PASS with 29 groups passed and run s14's figures
+(`runs/signoff_dog_stripe_s15.log`): the partition is signed off by the
+command. The partition's utilization (54.77% against 52 +- 2) is still missed.
 The top has no complete route: run t10 was stopped for machine time and
 run t11 was ended by the kernel for memory in the second router
 iteration (27,276 violations after the first). Every known miss stands
@@ -69,9 +68,9 @@ corner with estimated parasitics (hold at the fast corner).
 
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | whole run on s14: SIGNOFF FAIL, 27 passed; failed routing (one M3 corner spacing at a route-ECO wire) and clocks (only its pending row, removed); `runs/signoff_dog_stripe_s14.log`. s15 (the two nets routed again): routing, LVS, slack and electrical pass in a subset run; no whole run | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | whole runs on s14 and t4 |
-| Setup at SS, func | no negative slack | sign-off on s14: +0.6 ps at SS in func (ports +9.6 ps), +9.6 ps in shift, +98.3 ps at TT, +139.2 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); flow -13.6 ps on six endpoints in the slow check session on s11's routed views (t9) | s14 sign-off and flow; t9 flow |
-| Hold at SS / FF | no negative slack | sign-off on s14: +14.7 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 + 2 delay cells in the route ECOs (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); flow after the hold sessions +7.6 ps at SS, -13.0 ps at FF on four endpoints (t9) | s14 sign-off; t9 flow |
+| Sign-off | SIGNOFF PASS | whole run on s15: SIGNOFF PASS, 29 passed (`runs/signoff_dog_stripe_s15.log`); s14 before it: SIGNOFF FAIL, 27 passed, on one M3 corner spacing at a route-ECO wire | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | whole runs on s14 and t4 |
+| Setup at SS, func | no negative slack | sign-off on s14 and s15: +0.6 ps at SS in func (ports +9.6 ps), +9.6 ps in shift, +98.3 ps at TT, +139.2 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); flow -13.6 ps on six endpoints in the slow check session on s11's routed views (t9) | s14 sign-off and flow; t9 flow |
+| Hold at SS / FF | no negative slack | sign-off on s14 and s15: +14.7 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 + 2 delay cells in the route ECOs (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); flow after the hold sessions +7.6 ps at SS, -13.0 ps at FF on four endpoints (t9) | s14 sign-off; t9 flow |
 | Flat timing, both levels | no negative slack | func: setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift: hold -73.9 ps (SS) and -49.1 ps (FF); not run on s11r, since the top of this pass is not routed | | `make flat-timing` on s6 and t4 |
 | Partition utilization | 52% | 54.77% of 43,746 um2 routed (s14; s12 54.77%, s11r 54.76%, s6 55.78%), 0.77 points over the band's top | | `make layout-check` on s14 |
 | Channels | at most 12 um | | 10.0 um, 9.99 um to the top region | `make layout-check` on t4 |
