@@ -19,7 +19,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            NUM_CORES=$(ECO_CORES) \
            DONT_USE_CELLS="$(STRIPE_DONT_USE)"
 
-.PHONY: eco-designs eco-build eco-source eco-synth eco-layout eco-count eco-abstract eco-top \
+.PHONY: eco-designs eco-build eco-source eco-synth eco-layout eco-route eco-finish eco-count eco-abstract eco-top \
         eco-count-selftest eco-handoff signoff-eco-stripe signoff-eco-top
 
 eco-build:
@@ -107,9 +107,14 @@ ECO_OUT     := $(ECO_DIR)/dog_stripe
 
 ECO_LAYOUT_MAKE = $(ECO_MAKE) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT)
 
-# Detailed routing stops after this many iterations; 0 keeps the router's
-# own end, and -1 leaves the changed nets globally routed for a trial.
-ECO_ROUTE_ITERATIONS ?= 0
+# Each detailed-route round stops after this many iterations; 0 keeps the
+# router's own end, and -1 leaves the changed nets globally routed for a
+# trial. Attempt 7 among held wires reached its least violations at the
+# 16th iteration and rose again after it.
+ECO_ROUTE_ITERATIONS ?= 16
+# Rounds after the first in which the held nets that the router's markers
+# name are routed again with the changed nets
+ECO_FREE_ROUNDS ?= 3
 
 # Seconds for the proof of nearly constant endpoints
 ECO_PROOF_SECONDS ?= 1800
@@ -122,8 +127,18 @@ eco-layout:
 	$(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch \
 	  ECO_START_ODB=$(ECO_START_ODB) ECO_START_SYNTH=$(ECO_START_SYNTH) \
 	  ECO_SYNTH=$(ECO_SYNTH_RESULTS)/1_synth.odb ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	  ECO_PROOF_SECONDS=$(ECO_PROOF_SECONDS) \
+	  ECO_FREE_ROUNDS=$(ECO_FREE_ROUNDS) ECO_PROOF_SECONDS=$(ECO_PROOF_SECONDS) \
 	  PROJECT_SDC=$(CURDIR)/flow/sdc/dog_stripe.sdc
+	$(MAKE) --no-print-directory eco-finish
+
+# Routing again from the patched database that eco-layout saved
+eco-route:
+	@test -f $(ECO_RESULTS)/6_0_eco_placed.odb || (echo "eco-route: no patched database, make eco-layout first"; exit 1)
+	$(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_stage \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_FREE_ROUNDS=$(ECO_FREE_ROUNDS)
+	$(MAKE) --no-print-directory eco-finish
+
+eco-finish:
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_final.sdc
 	$(ECO_LAYOUT_MAKE) do-6_report do-gds

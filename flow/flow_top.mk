@@ -28,7 +28,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            ABSTRACT_DIR=$(TOP_ABSTRACT) NUM_CORES=$(TOP_CORES) \
            DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-hold top-grt
+.PHONY: top-abstract top-synth top-floorplan top-place top-hold top-hold-check top-grt
 
 # ============================================================================
 # Partition abstract
@@ -87,6 +87,21 @@ top-hold:
 	$(TOP_HOLD) CORNERS=slow SIGNOFF_MODE=func  RUN_LOG_NAME_STEM=4_3_hold_slow_func
 	$(TOP_HOLD) CORNERS=fast SIGNOFF_MODE=func  RUN_LOG_NAME_STEM=4_3_hold_fast_func
 	$(TOP_HOLD) CORNERS=fast SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=4_3_hold_fast_shift
+	$(MAKE) --no-print-directory top-hold-check
+
+# Each check round takes out the hold buffers that setup misses at SS
+# pass and guards their paths, and the fast session runs again; on run
+# t12 the second fast session put another delay cell on a side path (27
+# misses). Rounds end when a check removes nothing; the last check stops
+# on any such buffer.
+TOP_HOLD_ROUNDS ?= 4
+
+top-hold-check:
+	for round in $$(seq 1 $(TOP_HOLD_ROUNDS)); do \
+	  $(TOP_HOLD) CORNERS=slow SIGNOFF_MODE=func RUN_LOG_NAME_STEM=4_3_hold_check_func_$$round HOLD_REMOVE_PASSED=1 || exit 1; \
+	  test "$$(cat $(TOP_RESULTS)/4_3_hold_removed.txt)" = 0 && break; \
+	  $(TOP_HOLD) CORNERS=fast SIGNOFF_MODE=func RUN_LOG_NAME_STEM=4_3_hold_fast_func_$$round || exit 1; \
+	done
 	$(TOP_HOLD) CORNERS=slow SIGNOFF_MODE=func  RUN_LOG_NAME_STEM=4_3_hold_check_func
 	$(TOP_HOLD) CORNERS=slow SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=4_3_hold_check_shift
 

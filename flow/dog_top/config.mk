@@ -121,10 +121,23 @@ export MAX_ROUTING_LAYER      = M7
 # The top's cells, about 8,500 um2 with scan, fill about half of the free
 # rows of the top region and the channel. Routability inflation stays off,
 # since it made the placer diverge (GPL-0307) when the top region was full.
-export PLACE_DENSITY          = 0.65
+# At 0.65 (run t9) the placer left the region's four corners empty and
+# packed its middle: after the tree, hold and repair, 10 um bins there
+# held 60 to 92% cell area and 1,500 to 1,900 signal pins, and the router
+# left 27,276 violations after its first iteration (run t11). 0.50, near
+# the region's mean fill, spreads the cells into the corners; the
+# partition routes at 0.55.
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_repair.tcl
+# At 0.50 the global placer left 22 cells that drive u_stripe0's west pins
+# up to 23 um inside the partition's outline; the nearest free rows lie
+# west of the endpoint channel, beyond the legalizer's default reach of
+# 500 sites (27 um, DPL-0036 in run t12's first pass). The reach is given
+# in microns, 1000 by 100, which bounds nothing within the die; run t12
+# moved one cell 73.7 um and the mean 0.3 um.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {1000 100}
 
 export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 15
@@ -180,6 +193,11 @@ export REPAIR_AFTER_CTS       = -setup
 # ============================================================================
 
 export MIN_CLK_ROUTING_LAYER = M4
+
+# The partition's global-route reserve by layer (more on M2 and M3 for pin
+# access, less on M5 and M6), set after placement; M7 keeps the
+# platform's 0.25. Run t9 routed with the platform's 0.25 on every layer.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_layers.tcl
 
 # ============================================================================
 # Final report

@@ -1029,81 +1029,9 @@ estimate_parasitics -placement
 report_endpoints "after repair"
 utl::info FLW 1116 "[llength $touched] nets changed, $rerouted of them still had wires"
 
-# The router keeps untouched wires only in name (route_eco.tcl on run
-# s11s: a million violations in the first iteration), so with
-# ROUTE_ECO_REROUTE = all the partition is routed again from its guides
-if {[info exists ::env(ROUTE_ECO_REROUTE)] && $::env(ROUTE_ECO_REROUTE) eq "all"} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  utl::info FLW 1129 "$cleared nets lose their wires; the partition is routed again from its guides"
-}
-
-# With ROUTE_ECO_REROUTE = held every other routed net is held as special
-# metal for the route (held_route.tcl), and the router routes the changed
-# nets alone
-set held_mode [expr {[info exists ::env(ROUTE_ECO_REROUTE)] && $::env(ROUTE_ECO_REROUTE) eq "held"}]
-if {$held_mode} {
-  source [file join [file dirname [info script]] held_route.tcl]
-}
-
 # ============================================================================
-# Detailed routing
+# Records and the patched database
 # ============================================================================
-
-source [file join [file dirname [info script]] incremental_route.tcl]
-set route_args [incremental_route_arguments $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
-                  $::env(ECO_ROUTE_ITERATIONS)]
-
-proc route_eco {} {
-  incremental_route $::route_args $::env(LOG_DIR)/6_0_eco_route.log
-}
-
-# A trial can leave the changed nets globally routed (ECO_ROUTE_ITERATIONS
-# below 0), since the router needs far more memory than the rest.
-if {$::env(ECO_ROUTE_ITERATIONS) >= 0} {
-  if {$held_mode} {
-    set held_nets [held_route::hold [lmap net [touched_nets] {$net getName}]]
-  }
-  route_eco
-
-  # Rerouted nets can break the antenna rule again. Only the changed nets
-  # are checked, and the repair is run where one of them fails.
-  proc antenna_violations {} {
-    if {[info exists ::env(ROUTE_ECO_REROUTE)] && $::env(ROUTE_ECO_REROUTE) eq "all"} {
-      return [check_antennas]
-    }
-    set count 0
-    foreach net [touched_nets] {
-      if {[$net getSigType] eq "SIGNAL"} { incr count [check_antennas -net [$net getName]] }
-    }
-    return $count
-  }
-
-  for {set round 0} {$round < 3 && [antenna_violations] > 0} {incr round} {
-    repair_antennas
-    claim_new_cells
-    route_eco
-  }
-  if {$held_mode} {
-    held_route::release $held_nets
-  }
-} else {
-  utl::warn FLW 1128 "detailed routing left out; the changed nets are globally routed only"
-}
-
-# ============================================================================
-# Fill and results
-# ============================================================================
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 set record [open $::env(RESULTS_DIR)/eco_cells.txt w]
 foreach endpoint $changed { puts $record "endpoint [join $endpoint /]" }
@@ -1117,7 +1045,8 @@ foreach name $gone_state {
 }
 close $record
 
-# The cells that sign-off's frozen check must let pass
+# The cells that sign-off's frozen check must let pass; cells that the
+# antenna repair adds later take the prefix eco_
 set record [open $::env(RESULTS_DIR)/frozen_except.toml w]
 puts $record "\[frozen\]"
 puts $record "except = \["
@@ -1128,4 +1057,12 @@ puts $record "\]"
 close $record
 utl::info FLW 1118 "[llength $added] cells added, [llength $removed] removed; list in eco_cells.txt"
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The routing stage (eco_route.tcl) starts from here, in this session or
+# in one of its own
+set record [open $::env(RESULTS_DIR)/6_0_eco_touched.txt w]
+foreach net [touched_nets] { puts $record [$net getName] }
+close $record
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+
+set eco_patched 1
+source [file join [file dirname [info script]] eco_route.tcl]

@@ -1,5 +1,5 @@
 # ============================================================================
-# grt_layers.tcl             Global-route capacity by layer (partition)
+# grt_layers.tcl             Global-route capacity by layer (partition, top)
 # ============================================================================
 
 # Sourced ahead of global routing (PRE_GLOBAL_ROUTE_TCL), after placement,

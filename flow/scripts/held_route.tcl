@@ -192,11 +192,17 @@ proc held_route::hold {changed_names} {
     utl::error FLW 1173 "held_route: $ordered held nets have wires reordered in this session; extract in a session of its own"
   }
 
-  # The router takes the pin access of the last route from the database
-  # and computes only what is new; with held nets among them it then
-  # stopped on a segmentation fault while writing access points back
-  # (dbITerm::setAccessPoint, run s13's first attempt). Without stored
-  # access points it computes them all, as for a design read from DEF.
+  clear_access
+  return $held
+}
+
+# The router takes the pin access of the last route from the database
+# and computes only what is new; with held nets among them it then
+# stopped on a segmentation fault while writing access points back
+# (dbITerm::setAccessPoint, run s13's first attempt). Without stored
+# access points it computes them all, as for a design read from DEF.
+proc held_route::clear_access {} {
+  set block [ord::get_db_block]
   set points 0
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
@@ -214,7 +220,6 @@ proc held_route::hold {changed_names} {
     foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
   }
   utl::info FLW 1172 "held_route: $points stored access points cleared (pin access indices $indices)"
-  return $held
 }
 
 # Gives each held net its wire back and removes the boxes
@@ -232,4 +237,56 @@ proc held_route::release {held} {
     }
   }
   utl::info FLW 1171 "held_route: [llength $held] held nets have their own wires again"
+}
+
+# The nets that a router report names in the sources of its markers
+# ("srcs: net:NAME ..."). A report that has markers but names no net
+# cannot be read, and stops the caller.
+proc held_route::marker_nets {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers [regexp -all {violation type:} $text]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[string match net:* $source]} { lappend names [string range $source 4 end] }
+    }
+  }
+  set names [lsort -unique $names]
+  if {$markers > 0 && [llength $names] == 0} {
+    utl::error FLW 1174 "held_route: $markers markers in $report, but no net named in their sources"
+  }
+  return $names
+}
+
+# Frees the held nets named in names for the next route: each gets its
+# guides back and loses its wire, so that the router routes it again
+# beside the changed nets. Returns the nets still held.
+proc held_route::free {held names} {
+  foreach name $names { set wanted($name) 1 }
+  set kept {}
+  set freed 0
+  foreach entry $held {
+    lassign $entry net wire guides
+    if {![info exists wanted([$net getName])]} {
+      lappend kept $entry
+      continue
+    }
+    $net destroySWires
+    $net clearSpecial
+    foreach saved $guides {
+      lassign $saved layer via_layer x1 y1 x2 y2 congested jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+    $wire attach $net
+    odb::dbWire_destroy [$net getWire]
+    incr freed
+  }
+  held_route::clear_access
+  utl::info FLW 1175 "held_route: $freed held nets named by the router's markers are routed again; [llength $kept] stay held"
+  return $kept
 }

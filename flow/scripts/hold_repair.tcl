@@ -159,6 +159,56 @@ if {$corner eq "slow"} {
   dict for {name count} $buffers {
     utl::warn FLW 976 "$count setup misses at SS pass hold buffer $name"
   }
+
+  # The fast session guards the pins of each endpoint's worst path at SS
+  # alone. On run t12 it put one delay cell on a net that fed 16 other
+  # endpoints' side paths (-69.9 ps at SS). With HOLD_REMOVE_PASSED = 1
+  # such buffers are taken out again, the pins of every path that passed
+  # them join the guard, and the fast session runs again.
+  set removing [expr {[info exists ::env(HOLD_REMOVE_PASSED)] && $::env(HOLD_REMOVE_PASSED)}]
+  if {$removing} {
+    set stream [open $::env(RESULTS_DIR)/4_3_hold_removed.txt w]
+    puts $stream [dict size $buffers]
+    close $stream
+  }
+  if {$through > 0 && $removing} {
+    set pins {}
+    foreach path [sta::find_timing_paths -path_delay max -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port]} continue
+        lappend pins [get_full_name $pin]
+      }
+    }
+    set stream [open $guard_file a]
+    puts $stream [join [lsort -unique $pins] "\n"]
+    close $stream
+    set names [dict keys $buffers]
+    foreach name $names {
+      if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+        utl::error FLW 982 "hold buffer $name not found"
+      }
+    }
+    # remove_buffers strips every buffer when its list is empty
+    if {[llength $names] > 0} {
+      remove_buffers {*}$names
+    }
+    estimate_parasitics -placement
+    utl::info FLW 981 "[llength $names] hold buffers removed, [llength [lsort -unique $pins]] pins added to the guard"
+    set through 0
+    foreach path [sta::find_timing_paths -path_delay max -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port]} continue
+        if {[string match hold* [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+          incr through
+          break
+        }
+      }
+    }
+    set hold [report_hold "after removal" $corner $mode]
+    set added [llength $names]
+  }
   if {$through > 0} {
     utl::error FLW 977 "$through setup misses at SS pass through hold buffers in $mode"
   }
