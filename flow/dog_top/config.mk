@@ -164,6 +164,12 @@ export SKIP_REPORT_METRICS = 0
 # repair follows once the SDC has been read against the built tree.
 export ABSTRACT_DIR
 export SCAN_STITCH_TCL        = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+# After the tree each leg is reordered by clock leaf, as the partition's
+# segments are: on run t12, 7,530 of the top's 8,173 hold cells sat on
+# scan-input paths between leaves (leaf changes along the legs 8,893
+# before the reorder, 3,373 after, on run t12's tree).
+export SCAN_REORDER_TCL       = $(FLOW_SCRIPTS)/top_scan_reorder.tcl
+export SCAN_TREE_WEIGHT       = 20
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
 export CLOCK_FINISH_TCL       = $(FLOW_SCRIPTS)/top_clock_offset.tcl

@@ -44,19 +44,42 @@ proc scan_loads {net} {
   return $loads
 }
 
-# Flops of one segment from its port buffer to its lockup latch
-proc scan_walk {name} {
-  set block [ord::get_db_block]
-  set head  [$block findInst "${name}_in_buffer"]
-  set latch [$block findInst "${name}_lockup"]
-  if {$head eq "NULL" || $latch eq "NULL"} {
-    utl::error FLW 1001 "segment $name has no port buffer or lockup latch"
+# A net that reaches the output port named port, directly or through
+# buffers
+proc scan_reaches_port {net port depth} {
+  if {$port eq "" || $depth > 8} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} { return 1 }
   }
-  set net   [[$head findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [scan_reaches_port $output $port [expr {$depth + 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# A segment is given by the net into its first scan input (head), the
+# point that its order starts from, and its end: a lockup latch, or an
+# output port that the last flop reaches (the top's return legs). Each
+# level describes its segments in ::scan_specs, a dict by segment name of
+# dicts with the keys head, start, latch, latch_leaf and port; with
+# latch_leaf the latch must hang on its last flop's leaf. The partition's
+# are found by name below, where the level has not given its own (a
+# procedure scan_level_specs).
+proc scan_walk {name} {
+  set spec  [dict get $::scan_specs $name]
+  set net   [dict get $spec head]
+  set latch [dict get $spec latch]
+  set port  [dict get $spec port]
   set flops {}
   set seen  {}
   while 1 {
     set loads [scan_loads $net]
+    if {$latch eq "NULL" && [llength $loads] == 0 && [llength $flops] > 0 && [scan_reaches_port $net $port 0]} break
     if {[llength $loads] != 1} {
       utl::error FLW 1002 "segment $name: [$net getName] feeds [llength $loads] scan inputs after [llength $flops] flops"
     }
@@ -174,8 +197,9 @@ proc scan_check {plan} {
       }
       dict set seen [$flop getName] 1
     }
-    set latch [[ord::get_db_block] findInst "${name}_lockup"]
-    if {[[$latch findITerm CLK] getNet] ne [[[lindex $walked end] findITerm CLK] getNet]} {
+    set latch [dict get $::scan_specs $name latch]
+    if {$latch ne "NULL" && [dict get $::scan_specs $name latch_leaf]
+        && [[$latch findITerm CLK] getNet] ne [[[lindex $walked end] findITerm CLK] getNet]} {
       utl::error FLW 1008 "lockup latch of $name is off the leaf of its last flop"
     }
     set position {}
@@ -231,13 +255,21 @@ foreach inst [$block getInsts] {
 # Segments as stitched
 # ----------------------------------------------------------------------------
 
-set names {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(scan_(east|west)[0-9]+)_in_buffer$} [$inst getName] -> name]} {
-    lappend names $name
+if {[llength [info procs ::scan_level_specs]]} {
+  scan_level_specs
+} else {
+  set ::scan_specs {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(scan_(east|west)[0-9]+)_in_buffer$} [$inst getName] -> name]} continue
+    set latch [$block findInst "${name}_lockup"]
+    if {$latch eq "NULL"} {
+      utl::error FLW 1001 "segment $name has no port buffer or lockup latch"
+    }
+    dict set ::scan_specs $name [dict create head [[$inst findITerm Y] getNet] \
+                                   start [$inst getLocation] latch $latch latch_leaf 1 port ""]
   }
 }
-set names [lsort -dictionary $names]
+set names [lsort -dictionary [dict keys $::scan_specs]]
 if {$names eq {}} {
   utl::error FLW 1011 "no scan segments to reorder"
 }
@@ -264,8 +296,7 @@ set length_after  0
 
 foreach name $names {
   set flops [dict get $stitched $name]
-  set head  [$block findInst "${name}_in_buffer"]
-  set start [$head getLocation]
+  set start [dict get $::scan_specs $name start]
 
   # Units of one flop, or a synchronizer's two stages
   set members {}
@@ -384,7 +415,7 @@ foreach name $names {
   dict set plan $name $order
 
   # Scan inputs reconnected in the new order
-  set previous [[$head findITerm Y] getNet]
+  set previous [dict get $::scan_specs $name head]
   set index 0
   foreach flop $order {
     set scan_in [$flop findITerm SI]
@@ -413,16 +444,18 @@ foreach name $names {
   # The tree builder may have put the latch on another leaf of the same
   # clock. It goes onto its last flop's leaf, which gives the latch exactly
   # the half cycle behind that flop.
-  set latch     [$block findInst "${name}_lockup"]
-  set latch_pin [$latch findITerm CLK]
-  set last_clock [[[lindex $order end] findITerm CLK] getNet]
-  if {[$latch_pin getNet] ne $last_clock} {
-    if {[clock_root [$latch_pin getNet]] ne [clock_root $last_clock]} {
-      utl::error FLW 1018 "lockup latch of $name and its last flop hang from different clocks"
+  set latch [dict get $::scan_specs $name latch]
+  if {$latch ne "NULL" && [dict get $::scan_specs $name latch_leaf]} {
+    set latch_pin [$latch findITerm CLK]
+    set last_clock [[[lindex $order end] findITerm CLK] getNet]
+    if {[$latch_pin getNet] ne $last_clock} {
+      if {[clock_root [$latch_pin getNet]] ne [clock_root $last_clock]} {
+        utl::error FLW 1018 "lockup latch of $name and its last flop hang from different clocks"
+      }
+      $latch_pin disconnect
+      $latch_pin connect $last_clock
+      incr rehung
     }
-    $latch_pin disconnect
-    $latch_pin connect $last_clock
-    incr rehung
   }
 
   incr length_before [scan_length $flops]
