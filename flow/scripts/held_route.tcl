@@ -261,73 +261,58 @@ proc held_route::marker_nets {report} {
   return $names
 }
 
-# Routing guides along a routed wire: each wire rectangle, and each via on
-# both its layers, widened to whole global-route cells on its layer. The
-# wire joins the net's pins, so the guides do too.
-proc held_route::guides_along {net wire} {
-  set block [ord::get_db_block]
-  set grid [$block getGCellGrid]
-  set xs [lsort -integer [$grid getGridX]]
-  set ys [lsort -integer [$grid getGridY]]
-  set die [$block getDieArea]
-  lappend xs [$die xMax]
-  lappend ys [$die yMax]
-  set boxes {}
-  foreach shape [wire_shapes $wire] {
-    if {[lindex $shape 0] eq "rect"} {
-      lassign $shape kind layer x1 y1 x2 y2
-      lappend boxes [list $layer $x1 $y1 $x2 $y2]
-    } else {
-      lassign $shape kind via x y
-      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-        lappend boxes [list $layer $x $y $x $y]
-      }
-    }
-  }
-  set count 0
-  set guides [dict create]
-  foreach box [lsort -unique $boxes] {
-    lassign $box layer x1 y1 x2 y2
-    if {[$layer getType] ne "ROUTING"} continue
-    set gx1 [lindex $xs [expr {max(0, [lsearch -bisect -integer $xs $x1])}]]
-    set gy1 [lindex $ys [expr {max(0, [lsearch -bisect -integer $ys $y1])}]]
-    set ix2 [lsearch -bisect -integer $xs $x2]
-    set iy2 [lsearch -bisect -integer $ys $y2]
-    set gx2 [lindex $xs [expr {min([llength $xs] - 1, [lindex $xs $ix2] == $x2 ? $ix2 : $ix2 + 1)}]]
-    set gy2 [lindex $ys [expr {min([llength $ys] - 1, [lindex $ys $iy2] == $y2 ? $iy2 : $iy2 + 1)}]]
-    dict set guides [list $layer $gx1 $gy1 $gx2 $gy2] 1
-  }
-  foreach key [dict keys $guides] {
-    lassign $key layer gx1 gy1 gx2 gy2
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx1 $gy1 $gx2 $gy2] 0
-    incr count
-  }
-  return $count
-}
-
-# Frees the held nets named in names for the next route: each loses its
-# wire, and gets guides along it, so that the router routes it again
-# beside the changed nets. The guides that the net had from its last
-# global route are not taken back: on run s15 a route-ECO net's saved
-# guides did not join its pins (DRT-0218). Returns the nets still held.
+# Frees the held nets named in names for the next route: each gets the
+# guides of its last global route back and loses its wire, so that the
+# router routes it again beside the changed nets. A net whose saved guides
+# leave one of its pins uncovered stays held: on run s15 the router stopped
+# on such a net, made by the route ECO (DRT-0218), and guides drawn along
+# the nets' own wires failed its check too. Returns the nets still held.
 proc held_route::free {held names} {
   foreach name $names { set wanted($name) 1 }
   set kept {}
   set freed 0
+  set uncovered 0
   foreach entry $held {
     lassign $entry net wire guides
     if {![info exists wanted([$net getName])]} {
       lappend kept $entry
       continue
     }
+    if {![held_route::guides_cover $net $guides]} {
+      lappend kept $entry
+      incr uncovered
+      continue
+    }
     $net destroySWires
     $net clearSpecial
+    foreach saved $guides {
+      lassign $saved layer via_layer x1 y1 x2 y2 congested jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
     $wire attach $net
-    held_route::guides_along $net $wire
     odb::dbWire_destroy [$net getWire]
     incr freed
   }
   held_route::clear_access
-  utl::info FLW 1175 "held_route: $freed held nets named by the router's markers are routed again; [llength $kept] stay held"
+  utl::info FLW 1175 "held_route: $freed held nets named by the router's markers are routed again, $uncovered of them stay held for guides that miss a pin; [llength $kept] stay held"
   return $kept
+}
+
+# Whether every pin of a net lies in one of its saved guides
+proc held_route::guides_cover {net guides} {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set covered 0
+    foreach saved $guides {
+      lassign $saved layer via_layer x1 y1 x2 y2
+      if {$x1 <= [$box xMax] && $x2 >= [$box xMin] && $y1 <= [$box yMax] && $y2 >= [$box yMin]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} { return 0 }
+  }
+  return 1
 }

@@ -60,3 +60,7 @@ proc scan_level_specs {} {
 }
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# The tree step repairs the design next, which needs parasitics of the
+# rewired scan nets (EST-0104 on run t13's first pass)
+estimate_parasitics -placement
