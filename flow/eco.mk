@@ -113,8 +113,12 @@ ECO_LAYOUT_MAKE = $(ECO_MAKE) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT)
 # 16th iteration and rose again after it.
 ECO_ROUTE_ITERATIONS ?= 16
 # Rounds after the first in which the held nets that the router's markers
-# name are routed again with the changed nets
-ECO_FREE_ROUNDS ?= 3
+# name are routed again with the changed nets. On run s15 (attempt 8) the
+# router stopped at the start of the second round on nets freed so
+# (DRT-0218, guides not joined to the design), both with their saved
+# guides and with guides drawn along their wires, so no round is run
+# until that is mended.
+ECO_FREE_ROUNDS ?= 0
 
 # Seconds for the proof of nearly constant endpoints
 ECO_PROOF_SECONDS ?= 1800
