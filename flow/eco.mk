@@ -115,9 +115,9 @@ ECO_ROUTE_ITERATIONS ?= 16
 # Rounds after the first in which the held nets that the router's markers
 # name are routed again with the changed nets. On run s15 (attempt 8) the
 # router stopped at the start of the second round on nets freed so
-# (DRT-0218, guides not joined to the design), both with their saved
-# guides and with guides drawn along their wires, so no round is run
-# until that is mended.
+# (DRT-0218, guides not joined to the design), with their saved guides
+# and with guides drawn along their wires, so no round is run until that
+# is mended.
 ECO_FREE_ROUNDS ?= 0
 
 # Seconds for the proof of nearly constant endpoints

@@ -417,6 +417,40 @@ judged by the sign-off routing group. Run s15 routed both nets again as
 ordinary nets (``ROUTE_ECO_EXTRA_NETS``), and sign-off's routing group
 then found no violation; slack, electrical and LVS were unchanged.
 
+Run s15's whole sign-off run is SIGNOFF PASS with 29 groups passed and
+run s14's figures (``runs/signoff_dog_stripe_s15.log``). ``make
+stripe-build`` now runs this second route ECO after the first, so that a
+rebuild gives run s15.
+
+Top region (run t12). The top was placed again at a density of 0.50
+(0.65 before) with the partition's global-route reserve by layer; run
+t9's global route had reported a global adjustment of 0% and the full
+capacity on every layer. In 10 um bins of the top region after global
+routing, the fullest bin fell from 91.9% to 75.1% of cell area and the
+bins above 70% from 67 to 17; the signal pins of the fullest bin from
+1,934 to 1,630. The first detailed-route iteration left 19,473
+violations in 1 h 11 min at 10 threads (runs t10 and t11: 27,276), and
+the second ran slowly (20% in 30 minutes); it was stopped there for the
+cause below (``runs/top_t12.rst``).
+
+Top scan order (run t13). Of run t12's 8,173 hold cells, 7,530 lay on
+scan-input paths: the top's legs were stitched by location ahead of the
+tree, across the leaves of its 634 split clock gates, as the partition's
+were before run s7. The legs are now reordered by leaf after the tree,
+through the partition's reorder with the segments that the top gives it
+(``top_scan_reorder.tcl``): leaf changes along the 33 legs fell from
+8,893 to 3,373.
+
+=============================== ============ ============
+Figure (flow, top)              Run t12      Run t13
+=============================== ============ ============
+Hold cells, slow session        1,081        320
+Hold cells, fast sessions       7,094        2,300
+Hold cells removed by the check 2            0
+Hold at FF after the sessions   -9.8 ps (1)  +13.9 ps
+Setup at SS, check session      +9.0 ps      +9.3 ps
+=============================== ============ ============
+
 7. Tests and proofs
 ===================
 

@@ -37,6 +37,8 @@ Attempt      Start      Result
 6            run s14    ended by its memory group (16 GB) at 70% of the
                         router's first iteration (1,320 violations)
 7            run s14    memory group of 22 GB; see section 3
+8            run s15    route in rounds that free the held nets named
+                        by the router's markers; see section 4
 ============ ========== ==============================================
 
 Each stop was mended in the script: the do-not-touch flags are lifted

@@ -45,6 +45,8 @@ t11     dog_top      detail (kill) n/a         n/a          n/a        0        
 s13     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
 s14     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
 s15     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
+t12     dog_top      detail (stop) +15.0       0            -9.8       0        19,473 n/a
+t13     dog_top      global route  +9.3        0            +13.9      0        n/a    n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -86,3 +88,12 @@ as the router wrote it.
 Run s15 is run s14 with the two nets of its one sign-off routing
 violation routed again as ordinary nets among the held wires of the
 rest (``ROUTE_ECO_EXTRA_NETS``).
+
+Run t12 placed the top again at a density of 0.50 with the partition's
+global-route reserve by layer, and routed it in detail; it was stopped in
+its second iteration (its DRC column is the first iteration's count). Its
+WNS is a session with the slow corner alone on placement parasitics at
+global route, and its hold is the fast check's after the hold sessions.
+Run t13 is run t12's placement with the top's scan legs reordered by
+clock leaf after the tree; its WNS and hold are the hold sessions' checks
+at SS and FF.

@@ -33,8 +33,8 @@ free rows west of the endpoint channel; the largest move was 73.7 um, the
 mean 0.3 um.
 
 Cell area and signal pins in 10 um bins of the top region (x below 100
-um, the 46 bins that the SRAMs leave free or part free), read from each
-run's database after global routing:
+um; every bin that holds a cell, 171 in run t9 and 180 in run t12), read
+from each run's database after global routing:
 
 =============================== ============ ============
 Item                            Run t9       Run t12

@@ -264,11 +264,12 @@ proc held_route::marker_nets {report} {
 # Frees the held nets named in names for the next route: each gets the
 # guides of its last global route back and loses its wire, so that the
 # router routes it again beside the changed nets. A net whose saved guides
-# leave one of its pins uncovered stays held. On run s15 the router still
-# stopped on one freed net, made by the route ECO, whose saved guides
-# covered every pin by this test (DRT-0218), and guides drawn along the
-# nets' own wires failed its check on nine nets; the router's own test is
-# finer than this one. Returns the nets still held.
+# leave one of its pins uncovered stays held. On run s15 the router
+# stopped on one freed net's saved guides (DRT-0218, a net made by the
+# route ECO), and on nine nets' guides drawn along their own wires; this
+# test passed that net, so it is coarser than the router's, and the run
+# that used it was stopped before the router read the guides. Returns the
+# nets still held.
 proc held_route::free {held names} {
   foreach name $names { set wanted($name) 1 }
   set kept {}
