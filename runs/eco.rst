@@ -83,3 +83,34 @@ sign-off are not part of it. Run s14's own route ECO showed that the
 router does not see every rule against held metal (one M3 corner
 spacing in sign-off), so the ECO's route must also pass sign-off's
 routing group.
+
+4. Attempt 8 (run s15)
+======================
+
+The patch on run s15 gave the same figures as on run s14 (section 2):
+188 changed endpoints, 356 cells added by the patch and 25 by repair
+(381 in ``eco_cells.txt``), 111 removed, setup +10.4 ps after repair on
+placement parasitics, and 763 changed nets. The patched database is now
+saved ahead of routing (``6_0_eco_placed.odb``), so that the route runs
+again on its own (``make eco-route``, ``eco_route.tcl``).
+
+The held route was run in rounds of 16 iterations, attempt 7's best
+point. The first round went from 2,040 violations after the first
+iteration to 201 after the sixteenth. Its markers named 25 held nets,
+which were then freed for a second round: given back their saved guides,
+with their wires removed. The router stopped at once on one of them
+(DRT-0218, guides not joined to the design, on a net that the partition's
+route ECO had made), and, with guides drawn along the held wires
+instead, on nine of them. A test that each freed net's saved guides
+cover its pins passed all 25, so the run that used it was stopped before
+the router read them. No freeing round is run now
+(``ECO_FREE_ROUNDS = 0``).
+
+A third run of the route stage from the saved database, with no
+freeing round, was stopped in its first iteration at the end of this
+pass. There is still no ECO layout, no instance count against 3% on a
+routed ECO database, and no ECO sign-off. The held route's first round
+reproduces exactly at 3 threads (2,040 violations after the first
+iteration in both runs), so its 201 violations after 16 iterations are
+the figure to beat; what the markers name beyond the 25 held nets (the
+changed nets among themselves, pins and blockages) has not been read.

@@ -1,0 +1,83 @@
+.. ============================================================================
+.. top_t13.rst                Top with its scan legs reordered by clock leaf
+.. ============================================================================
+
+=====================================================
+Run t13: top scan legs reordered by clock leaf
+=====================================================
+
+Run t13 is run t12's placement (density 0.50, the partition's
+global-route reserve) taken through the tree, the hold sessions and
+global routing again, with the top's 33 scan legs reordered by clock leaf
+after the tree (``top_scan_reorder.tcl``, ``SCAN_TREE_WEIGHT = 20`` as in
+the partition). Its first pass stopped in the tree step at EST-0104
+(repair read the parasitics of nets that the reorder had rewired); the
+reorder now estimates them again.
+
+1. Reorder
+==========
+
+The tree step's own lines:
+
+::
+
+   [INFO FLW-1014] reordered 11612 scan flops in 33 segments: 11377
+                   moved, 10296 scan inputs rewired, 0 buffers removed,
+                   0 lockup latches moved to their last flop's leaf,
+                   9 synchronizers kept in pairs
+   [INFO FLW-1015] leaf changes along the segments: 8893 before, 3373
+                   after; flop to flop distance 17474 um before, 38562
+                   um after
+
+Each leg now changes leaf about once for each leaf that it holds (chain 0's
+return leg: 296 changes before, 123 after, over 124 leaves). The outbound
+legs' lockup latches keep the leaf that the tree gave them: the top's
+gates are split by region, so a latch and its leg's last flop can hang
+from two gates of one enable, which the partition's check (FLW-1018)
+refused on the first trial. The top's own stop on a leg that feeds no
+scan input (FLW-1020) was seen to fail on a bad input: chain 0's entry
+given as the clock net.
+
+2. Hold
+=======
+
+=========================== ============ ============ ===========
+Session                     Hold before  Hold after   Cells added
+=========================== ============ ============ ===========
+slow, func                  -47.1 ps     +0.2 ps      320
+fast, func                  -31.8 ps     +13.9 ps     2,296
+fast, shift                 +13.9 ps     +14.1 ps     4
+slow check, func            +36.6 ps     +36.6 ps     0
+slow check, shift           +36.6 ps     +36.6 ps     0
+=========================== ============ ============ ===========
+
+443 endpoints missed hold at SS before the slow session (run t12:
+1,204), and 355 at FF before the fast one. No setup miss at SS passed a hold cell, so the
+check rounds removed nothing, and setup at SS reads +9.3 ps. Of the 2,620
+hold cells, 1,924 still lie on scan-input paths (run t12: 7,530 of
+8,173).
+
+3. Global route
+===============
+
+No overflow. Usage by layer: M2 30.3%, M3 30.8%, M4 25.8%, M5 17.2%, M6
+14.9%, M7 8.7% (run t12: 29.4, 30.6, 25.1, 17.1, 14.2 and 8.2%), since
+the longer scan wire (+21 mm) outweighs the removed cells' pins.
+
+Cell area and signal pins in 10 um bins of the top region (x below 100
+um; every bin that holds a cell), read from the databases after global
+routing:
+
+=============================== ============ ============ ============
+Item                            Run t9       Run t12      Run t13
+=============================== ============ ============ ============
+Cells west of x = 110 um        66,646       66,964       61,412
+Their area                      9,729 um2    9,813 um2    9,246 um2
+Fullest bin                     91.9%        75.1%        70.9%
+Bin at the 90th percentile      83.0%        69.7%        64.1%
+Bins above 70%                  67           17           1
+Signal pins, 90th percentile    1,782        1,482        1,397
+=============================== ============ ============ ============
+
+The picture ``runs/pictures/top_t13_grt.png`` shows the placement after
+global routing (wires hidden): the top region is filled to its corners.
