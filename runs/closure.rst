@@ -399,16 +399,16 @@ its own (``extract_spef.tcl``); the held route now stops on any held net
 whose wire was reordered, and it stopped so on the ECO trial that
 started from run s13's database.
 
-================================ ============= ============= =============
+================================ ============= ====================
 Sign-off                         Run s12       Run s14
-================================ ============= ============= =============
+================================ ============= ====================
 Clock slew at TT, worst          69.1 ps       51.1 ps
 Hold at SS / TT / FF             +9.3 / +11.1  +14.7 / +11.1
                                  / +0.9 ps     / +0.9 ps
 Setup at SS, func                +0.6 ps       +0.6 ps
 Routing group                    pass          1 M3 corner spacing
 Whole run                        none          FAIL, 27 passed
-================================ ============= ============= =============
+================================ ============= ====================
 
 The one routing violation lies between the held route's wire to a new
 delay cell and a held scan net; the router had read 0 violations with
