@@ -449,7 +449,14 @@ Hold cells, fast sessions       7,094        2,300
 Hold cells removed by the check 2            0
 Hold at FF after the sessions   -9.8 ps (1)  +13.9 ps
 Setup at SS, check session      +9.0 ps      +9.3 ps
+Fullest 10 um bin, top region   75.1%        70.9%
+Router, first iteration         19,473       20,515
 =============================== ============ ============
+
+The reorder removed 5,553 hold cells but not the router's work: its
+first iteration left 5% more violations, still end-of-line keep-outs and
+rechecks at M2 pin access, with 21 mm more scan wire in the same rows
+(``runs/top_t13.rst``). Two attempts on the top's routing cause so far.
 
 7. Tests and proofs
 ===================

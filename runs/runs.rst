@@ -46,7 +46,7 @@ s13     dog_stripe   post-route    +0.6        0            +0.9       0        
 s14     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
 s15     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
 t12     dog_top      detail (stop) +15.0       0            -9.8       0        19,473 n/a
-t13     dog_top      global route  +9.3        0            +13.9      0        n/a    n/a
+t13     dog_top      detail (stop) +9.3        0            +13.9      0        20,515 n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -96,4 +96,5 @@ WNS is a session with the slow corner alone on placement parasitics at
 global route, and its hold is the fast check's after the hold sessions.
 Run t13 is run t12's placement with the top's scan legs reordered by
 clock leaf after the tree; its WNS and hold are the hold sessions' checks
-at SS and FF.
+at SS and FF; its DRC column is the first detailed-route iteration's
+count, and it was stopped in its second.

@@ -81,3 +81,30 @@ Signal pins, 90th percentile    1,782        1,482        1,397
 
 The picture ``runs/pictures/top_t13_grt.png`` shows the placement after
 global routing (wires hidden): the top region is filled to its corners.
+
+4. Detailed route
+=================
+
+``make top-detail-route TOP_CORES=10``, with no other large job beside
+it for most of the run. The first iteration took 1 h 02 min and left
+20,515 violations (run t12: 19,473 in 1 h 11 min), with a peak of 24.3
+GB:
+
+============== ====== ====== ====== ====== ====== ====== ====== ======
+Class          M1     M2     M3     M4     M5     M6     Vias   Total
+============== ====== ====== ====== ====== ====== ====== ====== ======
+eolKeepOut     0      5,478  543    1,028  126    6      0      7,181
+Recheck        22     3,457  2,245  691    127    14     0      6,557
+Short          0      1,225  403    350    278    22     91     2,370
+Metal spacing  48     452    1,298  530    306    9      0      2,643
+EOL            0      801    123    201    23     2      0      1,150
+Cut spacing    0      0      0      0      0      0      614    614
+============== ====== ====== ====== ====== ====== ====== ====== ======
+
+The totals include one recheck and one short on M7. The progress steps
+were those of run t12 within 6% (4,849 at 30%, 11,579 at 70%, 13,958 at
+100% before the last count). So the 5,553 fewer hold cells did not cut
+the router's first-iteration work: the reorder's 21 mm of added scan
+wire lies in the same rows, and the violations stay end-of-line
+keep-outs and rechecks at M2 pin access. The route was stopped in its
+second iteration at the end of this pass; no routed top exists.

@@ -55,7 +55,8 @@ its first router iteration left 19,473 violations (runs t10 and t11:
 27,276) and the second ran too slowly to end in this pass. 7,530 of its
 8,173 hold cells sat on scan-input paths, so run t13 reorders the top's
 scan legs by clock leaf after the tree, as the partition does: 2,620 hold
-cells, hold +13.9 ps at FF and setup +9.3 ps at SS in the flow's checks
+cells, hold +13.9 ps at FF and setup +9.3 ps at SS in the flow's checks,
+but its first router iteration left 20,515 violations, no fewer
 (`runs/top_t12.rst`, `runs/top_t13.rst`). Every known miss stands in
 `signoff/pending`.
 
@@ -89,7 +90,7 @@ corner with estimated parasitics (hold at the fast corner).
 | Power at TT | | 127.6 mW (s14; s6: 126.2 mW, SRAMs 95.6 mW) | 540.7 mW, of which the four partitions and two SRAMs take 526.6 mW | sign-off, workload run |
 | DRC | none beyond a stock block's | none beyond a stock block's on 92 of 460 windows (35,452 markers in the 14 rules that stock blocks break too, not judged; s14) | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s14, t4 |
 | LVS | no short or open | passes (s14; s13 failed on 28 wire ends missing from its GDS; s6: 1,661 shorts) | 1,289 shorts (t4) | sign-off |
-| Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB); 0 after two for the nine nets of s14's held route; sign-off's routing group finds one M3 corner spacing on s14 | 17,334 (t4, one iteration); 27,276 after the first iteration of t10 and t11, 19,473 after that of t12 (density 0.50, layer reserve), none complete | s12, s14 router and sign-off; t10 to t12 |
+| Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB); 0 after two for the nine nets of s14's held route; sign-off's routing group finds one M3 corner spacing on s14 | 17,334 (t4, one iteration); 27,276 after the first iteration of t10 and t11, 19,473 after that of t12 (density 0.50, layer reserve), 20,515 after that of t13 (scan legs by leaf), none complete | s12, s14 router and sign-off; t10 to t13 |
 | Spine delay d_ft | taken by the budgets at each corner | 135.1 ps SS, 106.5 ps TT, 88.8 ps FF, register insertion 331.7 / 250.3 / 204.0 ps (views of the routed s13, one session a corner; the SDC takes 136.1, 106.2 and 88.1 ps from s7's tree) | u_stripe0's registers 14.6 ps later than d_ft behind the channel registers (t9) | s13 views, t9 |
 | Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 79,262 at synthesis, 98,397 instances after the tree (s11) | 52,445 at synthesis (t5) | flow synthesis; sign-off size passes |
 | Tile time | 9,500 cycles at one lane | | 8,944 | bench `test=workload` |
@@ -124,10 +125,11 @@ release 1.0. Each known miss stands in `signoff/pending`.
 
 Weaknesses found and not yet answered:
 
-- The top's first router iteration still leaves about 19,000
-  violations, mostly end-of-line keep-outs and rechecks on M2 in the top
-  region (run t12), and its second iteration runs slowly; a complete top
-  route has not been seen. The reorder of the top's scan legs adds 21 mm
+- The top's first router iteration still leaves 19,473 violations (run
+  t12) and 20,515 with the scan legs reordered (run t13), mostly
+  end-of-line keep-outs and rechecks at M2 pin access in the top region,
+  and its second iteration runs slowly; a complete top route has not
+  been seen. The reorder of the top's scan legs adds 21 mm
   of scan wire (17,474 to 38,562 um) while it removes 5,553 hold cells.
 - The held route cannot free held nets for a later round: the router
   refused their guides (DRT-0218), both the saved ones and guides drawn
