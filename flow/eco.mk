@@ -119,6 +119,9 @@ ECO_ROUTE_ITERATIONS ?= 16
 # and with guides drawn along their wires, so no round is run until that
 # is mended.
 ECO_FREE_ROUNDS ?= 0
+# Whether held nets whose metal lies over the change's cells are routed
+# again with the changed nets (eco_route.tcl)
+ECO_FREE_CROSSING ?= 1
 
 # Seconds for the proof of nearly constant endpoints
 ECO_PROOF_SECONDS ?= 1800
@@ -131,7 +134,7 @@ eco-layout:
 	$(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch \
 	  ECO_START_ODB=$(ECO_START_ODB) ECO_START_SYNTH=$(ECO_START_SYNTH) \
 	  ECO_SYNTH=$(ECO_SYNTH_RESULTS)/1_synth.odb ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	  ECO_FREE_ROUNDS=$(ECO_FREE_ROUNDS) ECO_PROOF_SECONDS=$(ECO_PROOF_SECONDS) \
+	  ECO_FREE_ROUNDS=$(ECO_FREE_ROUNDS) ECO_FREE_CROSSING=$(ECO_FREE_CROSSING) ECO_PROOF_SECONDS=$(ECO_PROOF_SECONDS) \
 	  PROJECT_SDC=$(CURDIR)/flow/sdc/dog_stripe.sdc
 	$(MAKE) --no-print-directory eco-finish
 
@@ -139,7 +142,8 @@ eco-layout:
 eco-route:
 	@test -f $(ECO_RESULTS)/6_0_eco_placed.odb || (echo "eco-route: no patched database, make eco-layout first"; exit 1)
 	$(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_stage \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_FREE_ROUNDS=$(ECO_FREE_ROUNDS)
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_FREE_ROUNDS=$(ECO_FREE_ROUNDS) \
+	  ECO_FREE_CROSSING=$(ECO_FREE_CROSSING)
 	$(MAKE) --no-print-directory eco-finish
 
 eco-finish:

@@ -149,12 +149,15 @@ top-final:
 # ============================================================================
 
 # make picture PICTURE_ODB=<database> PICTURE_PNG=runs/pictures/<name>.png
-# draws the cells of a database without its wires, fitted to the die.
+# draws the cells of a database without its wires, fitted to the die;
+# PICTURE_LAYERS="M2 M3" draws those layers' wires too.
 PICTURE_RESOLUTION ?= 0.1
+PICTURE_LAYERS ?=
 
 picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
 	PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PROJECT_ROOT=$(CURDIR) QT_QPA_PLATFORM=offscreen \
+	$(if $(PICTURE_LAYERS),PICTURE_LAYERS="$(PICTURE_LAYERS)") \
 	timeout 900 openroad -no_splash -no_init -exit flow/scripts/save_picture.tcl
 	@test -s $(PICTURE_PNG)
 

@@ -16,7 +16,7 @@ if {![info exists ::eco_patched]} {
   read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 }
 set block [ord::get_db_block]
-foreach name {ECO_ROUTE_ITERATIONS ECO_FREE_ROUNDS ROUTE_ECO_REROUTE} {
+foreach name {ECO_ROUTE_ITERATIONS ECO_FREE_ROUNDS ECO_FREE_CROSSING ROUTE_ECO_REROUTE} {
   if {![info exists ::env($name)]} {
     utl::error FLW 1176 "eco_route.tcl needs $name"
   }
@@ -75,6 +75,75 @@ if {$eco_route_all} {
 set held_mode [expr {$::env(ROUTE_ECO_REROUTE) eq "held"}]
 if {$held_mode} {
   source [file join [file dirname [info script]] held_route.tcl]
+}
+
+# Attempt 8 (run s15) ended its first 16 iterations at 201 violations,
+# 180 of them in one 5 um window beside new cells, 150 between two changed
+# nets and 48 between a changed net and a held net whose metal lies over
+# a new cell: the held wires over the change's cells leave their pins too
+# little room. With ECO_FREE_CROSSING = 1 every held net with M1 or M2
+# metal or a V1 cut over a new or resized cell (or within 0.054 um of it)
+# loses its wire and is routed with the changed nets. The global router
+# routes them again in its incremental mode, so that their guides are new
+# and join their pins (saved guides stopped the router with DRT-0218 in
+# attempt 8). A net is marked for it by taking one pin off and back on.
+# Taking in also the frozen cells on changed nets (1,920 nets) made the
+# router's first iteration outgrow 18 GB at a fifth of its windows at 3
+# threads (attempt 9's first run, ended by the kernel).
+proc eco_route_cells {} {
+  set cells {}
+  set stream [open $::env(RESULTS_DIR)/eco_cells.txt]
+  foreach line [split [read $stream] "\n"] {
+    if {[lindex $line 0] in {added resized}} {
+      set inst [$::block findInst [lindex $line 1]]
+      if {$inst ne "NULL"} { lappend cells $inst }
+    }
+  }
+  close $stream
+  return $cells
+}
+if {$held_mode && $::env(ECO_FREE_CROSSING) && $::env(ECO_ROUTE_ITERATIONS) >= 0} {
+  set cells [eco_route_cells]
+  set margin [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
+  set crossing [held_route::crossing_nets $eco_route_names $cells $margin]
+  global_route -start_incremental
+  foreach name $crossing {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      utl::error FLW 1179 "net $name crosses a changed cell but has no cell pin to mark it by"
+    }
+    # odb refuses to take a pin off a do-not-touch net (ODB-0372, the scan
+    # enable tree's nets): the flag is lifted for the step
+    set inst [$iterm getInst]
+    set untouchable [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch [lindex $untouchable 0]
+    $inst setDoNotTouch [lindex $untouchable 1]
+  }
+  global_route -end_incremental
+  set uncovered 0
+  foreach name $crossing {
+    set net [$block findNet $name]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![held_route::guides_cover $net $guides]} { incr uncovered }
+  }
+  if {$uncovered > 0} {
+    utl::error FLW 1180 "$uncovered of [llength $crossing] nets routed again by the global router have guides that miss a pin"
+  }
+  set eco_route_names [lsort -unique [concat $eco_route_names $crossing]]
+  set record [open $::env(RESULTS_DIR)/6_0_eco_crossing.txt w]
+  foreach name $crossing { puts $record $name }
+  close $record
+  utl::info FLW 1181 "[llength $crossing] held nets over [llength $cells] cells of the change are routed again with the changed nets"
 }
 
 # ============================================================================

@@ -319,3 +319,58 @@ proc held_route::guides_cover {net guides} {
   }
   return 1
 }
+
+# The routed nets, other than those named in changed, whose metal lies
+# over one of the given cells: a held wire on M1 or M2, or a V1 cut, over
+# a new or resized cell leaves its pins no access (attempt 8 on run s15:
+# 201 violations left after 16 iterations, M2 shorts and end-of-line
+# keep-outs between held wires and the new cells' nets, all beside the new
+# logic). Such nets are routed again with the changed ones. margin is in
+# database units around each cell's outline.
+proc held_route::crossing_nets {changed_names cells margin} {
+  set block [ord::get_db_block]
+  foreach name $changed_names { set changed($name) 1 }
+  set layers {M1 M2}
+  set cuts {V1}
+  # Cells by row band of 1 um, so that each shape is tested against the
+  # cells near it only
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    for {set band [expr {$y1 / $dbu}]} {$band <= $y2 / $dbu} {incr band} {
+      lappend bands($band) [list $x1 $y1 $x2 $y2]
+    }
+  }
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[info exists changed([$net getName])]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "rect"} {
+        lassign $shape kind layer sx1 sy1 sx2 sy2
+        if {[$layer getName] ni $layers} continue
+      } else {
+        lassign $shape kind via x y
+        if {[[$via getBottomLayer] getName] ne "M1"} continue
+        lassign [list $x $y $x $y] sx1 sy1 sx2 sy2
+      }
+      for {set band [expr {$sy1 / $dbu}]} {$band <= $sy2 / $dbu && !$hit} {incr band} {
+        if {![info exists bands($band)]} continue
+        foreach box $bands($band) {
+          lassign $box x1 y1 x2 y2
+          if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} { set hit 1; break }
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} { lappend names [$net getName] }
+  }
+  return $names
+}
