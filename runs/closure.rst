@@ -458,6 +458,17 @@ first iteration left 5% more violations, still end-of-line keep-outs and
 rechecks at M2 pin access, with 21 mm more scan wire in the same rows
 (``runs/top_t13.rst``). Two attempts on the top's routing cause so far.
 
+Top route to its end (run t13). Routed again from the same global route
+at 12 threads and left to run, the router ended with no violation after
+23 iterations in 4 h 38 min (20,515, 2,758, 1,640 and 398 after the first
+four; peak 28.6 GB). The earlier runs had been stopped in the second
+iteration, which alone took 1 h 42 min. On extracted parasitics, one
+corner and mode a session, the routed top read setup -11.5 ps at SS on
+9 endpoints, +7.9 ps after 18 Vt swaps, hold +26.9 ps at SS and +8.1 ps
+at FF, and no slew miss at SS after 15 drivers were swapped faster
+(post-route stage). Its final stage and the sign-off run on it are
+still to come (``runs/top_t13.rst``).
+
 7. Tests and proofs
 ===================
 

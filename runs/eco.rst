@@ -114,3 +114,44 @@ reproduces exactly at 3 threads (2,040 violations after the first
 iteration in both runs), so its 201 violations after 16 iterations are
 the figure to beat; what the markers name beyond the 25 held nets (the
 changed nets among themselves, pins and blockages) has not been read.
+
+5. Attempt 9 (run s15): held nets over the new cells routed again
+=================================================================
+
+Attempt 8's 201 markers were read (``6_0_eco_route_drc.rpt``): 180 of
+them lie in one 5 um window at about (50, 90) um, 150 are between two
+changed nets, and 48 between a changed net and a held net whose M1 or
+M2 metal lies over a new cell; 55 of the 120 cells in that window are
+new (repair buffers ``eco_load_slew*`` among them). The held wires over
+the change's cells leave their pins too little room, and the router may
+not move them.
+
+``eco_route.tcl`` now takes every held net with M1 or M2 metal or a V1
+cut over a new or resized cell, or within 0.054 um of one, out of the
+held set (``ECO_FREE_CROSSING = 1``, ``held_route::crossing_nets``).
+Such a net loses its wire, and the global router routes it again in its
+incremental mode, so that its guides are new and reach its pins (the
+saved guides of attempt 8's second round stopped the router with
+DRT-0218). A net is marked for the global router by taking one of its
+pins off and back on; the guides of every such net are checked to
+reach each of its pins before the route (FLW-1180). On run s15 this
+takes in 377 held nets over 374 cells, so 1,140 nets are routed.
+
+A first run that took in also the frozen cells on changed nets (1,920
+nets over 1,359 cells) outgrew its 18 GB at a fifth of the first
+iteration at 3 threads and was ended by the kernel; a second, at 3
+threads with the 377 nets, was ended by the kernel for memory in its
+second iteration while the top's route (``runs/top_t13.rst``) held 25
+GB. The run recorded here ran at 2 threads (peak about 20.5 GB), with
+its router set to 24 iterations (``ECO_ROUTE_ITERATIONS=24``):
+
+========= ========= ========= =========
+Iteration Attempt 8 Attempt 9 
+========= ========= ========= =========
+0         2,040     2,655
+1         842       929
+3         456       365
+8         305       174
+11        242       77
+13        207       75
+========= ========= ========= =========

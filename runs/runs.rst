@@ -46,7 +46,7 @@ s13     dog_stripe   post-route    +0.6        0            +0.9       0        
 s14     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
 s15     dog_stripe   post-route    +0.6        0            +0.9       0        0      n/a
 t12     dog_top      detail (stop) +15.0       0            -9.8       0        19,473 n/a
-t13     dog_top      detail (stop) +9.3        0            +13.9      0        20,515 n/a
+t13     dog_top      post-route    +7.9        0            +8.1       0        0      n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -95,6 +95,9 @@ its second iteration (its DRC column is the first iteration's count). Its
 WNS is a session with the slow corner alone on placement parasitics at
 global route, and its hold is the fast check's after the hold sessions.
 Run t13 is run t12's placement with the top's scan legs reordered by
-clock leaf after the tree; its WNS and hold are the hold sessions' checks
-at SS and FF; its DRC column is the first detailed-route iteration's
-count, and it was stopped in its second.
+clock leaf after the tree. A first detailed route was stopped in its
+second iteration (20,515 violations after the first); a second, from
+the same global route at 12 threads, ended with none after 23
+iterations in 4 h 38 min. Its WNS and hold are the post-route stage's
+on extracted parasitics, one corner and mode a session (SS func after 18
+Vt swaps; hold at FF; before the swaps -11.5 ps on 9 endpoints at SS).

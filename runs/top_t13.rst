@@ -108,3 +108,38 @@ the router's first-iteration work: the reorder's 21 mm of added scan
 wire lies in the same rows, and the violations stay end-of-line
 keep-outs and rechecks at M2 pin access. The route was stopped in its
 second iteration at the end of this pass; no routed top exists.
+
+5. Complete detailed route
+==========================
+
+Run t13's global route was routed again in a later pass from the same
+``5_1_grt.odb``, ``make top-detail-route TOP_CORES=12``, alone on the
+machine but for the ECO's held route at 2 and 3 threads. The first
+iteration repeated the earlier run's counts step for step (20,515
+violations), and the router ended with none after 23 iterations in
+4 h 38 min (peak 28.6 GB; log ``5_2_route.log`` of the run):
+
+========= ========== ======== ========= ========== ========
+Iteration Violations Time     Iteration Violations Time
+========= ========== ======== ========= ========== ========
+0         20,515     1 h 02   5         298        1 min
+1         2,758      1 h 42   10        209        1 min
+2         1,640      51 min   15        122        1 min
+3         398        29 min   18        84         1 min
+4         319        8 min    22        0          under 1 min
+========= ========== ======== ========= ========== ========
+
+The wires total 547,262 um with 634,396 vias. The second iteration
+(1 h 42 min) is where the earlier passes stopped, at 20% to 30% of it;
+the end-of-line keep-outs at M2 pin access that those records name as
+the top's routing problem were cleared by the router's own iterations,
+as in the partition's route (run s12: 23,429 after the first iteration,
+0 after the fifth). The causes worked in runs t12 and t13 (density,
+layer reserve, scan order) brought the first iteration from t4's and
+t10's 27,276 to about 20,000; whether the route would have ended
+without them was not tried.
+
+The picture ``runs/pictures/top_t13_routed.png`` shows the routed top
+with the wires of M2 to M6 drawn (M6 carries the grid's straps over the
+partitions).
+

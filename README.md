@@ -9,17 +9,17 @@ beside the top level `dog_top`, which holds the tile streams, the measurement
 grid, the boundary unit, weight normalization and the register ring. The
 design is in ASAP7 at 1.0667 GHz and is built with OpenROAD-flow-scripts.
 
-![Top at global route](runs/pictures/top_t13_grt.png)
+![Top, routed](runs/pictures/top_t13_routed.png)
 
-The picture shows `dog_top` at global route (run t13, wires hidden): the
-top region at the west end with the two measurement SRAMs, filled to its
-corners at a placement density of 0.50, the channels, and the four
-partitions as abstracts (run t5's, at 0.65, is
-`runs/pictures/top_t5_grt.png`). The routed partition is pictured in
+The picture shows `dog_top` after detailed routing (run t13, wires of M2
+to M6 drawn): the top region at the west end with the two measurement
+SRAMs, the channels, and the four partitions as abstracts under the
+grid's M6 straps. The same placement at global route, with wires hidden,
+is `runs/pictures/top_t13_grt.png`. The routed partition is pictured in
 `runs/pictures/stripe_s12_final.png` (run s12, wires hidden), and its
 worst setup path at SS in `runs/pictures/stripe_s12_worst_path.png`; run
-s14, the partition of record, is run s12 with three more cells, and its
-worst path is the same one.
+s15, the partition of record, is run s12 with three more cells and two
+nets routed again, and its worst path is the same one.
 
 ## Status
 
@@ -57,8 +57,14 @@ its first router iteration left 19,473 violations (runs t10 and t11:
 scan legs by clock leaf after the tree, as the partition does: 2,620 hold
 cells, hold +13.9 ps at FF and setup +9.3 ps at SS in the flow's checks,
 but its first router iteration left 20,515 violations, no fewer
-(`runs/top_t12.rst`, `runs/top_t13.rst`). Every known miss stands in
-`signoff/pending`.
+(`runs/top_t12.rst`). Routed again from the same global route and left
+to run, the router ended run t13 with no violation after 23 iterations
+in 4 h 38 min at 12 threads (the earlier runs had been stopped in the
+second iteration, which alone took 1 h 42 min). On extracted parasitics
+the routed top reads setup +7.9 ps at SS after 18 Vt swaps, hold +26.9 ps
+at SS and +8.1 ps at FF (post-route stage, `runs/top_t13.rst`); its
+final stage and a sign-off run on it are still to come. Every known
+miss stands in `signoff/pending`.
 
 The late change (a cell whose conflict exceeds 7/8 resets to unknown) is
 specified in plan section 13, reviewed (`doc/design_review.rst`, R17 to
@@ -67,10 +73,11 @@ mutants pass on the changed design. Its layout ECO routes only the changed
 nets among the held wires of the rest (held route). On run s15 the patch
 adds 381 cells and removes 111 (setup +10.4 ps on placement parasitics),
 and the first 16 router iterations on its 763 changed nets leave 201
-violations; freeing the held nets that the router's markers name stopped
-the router on their guides (DRT-0218), and the run without that step was
-stopped by the end of this pass, so no ECO layout exists yet
-(`runs/eco.rst`).
+violations, most of them in one window of new cells under held wires.
+The held nets whose metal lies over a new or resized cell (377) are now
+routed again with the changed nets, with new guides from the global
+router: 75 violations after 14 iterations, against 207 (attempt 9;
+`runs/eco.rst`). No ECO layout without router violations exists yet.
 
 The table gives each target against the latest measured result and the
 run that produced it. Sign-off figures are those of the first whole runs
@@ -80,8 +87,8 @@ corner with estimated parasitics (hold at the fast corner).
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | whole run on s15: SIGNOFF PASS, 29 passed (`runs/signoff_dog_stripe_s15.log`); s14 before it: SIGNOFF FAIL, 27 passed, on one M3 corner spacing at a route-ECO wire | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | whole runs on s14 and t4 |
-| Setup at SS, func | no negative slack | sign-off on s14 and s15: +0.6 ps at SS in func (ports +9.6 ps), +9.6 ps in shift, +98.3 ps at TT, +139.2 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); flow +9.3 ps in the slow check session after the hold sessions (t13; t12 at global route, slow corner alone, +15.0 ps) | s14 sign-off and flow; t12, t13 flow |
-| Hold at SS / FF | no negative slack | sign-off on s14 and s15: +14.7 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 + 2 delay cells in the route ECOs (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); flow after the hold sessions +36.6 ps at SS, +13.9 ps at FF with 2,620 hold cells (t13, scan legs by clock leaf; t12: 8,173 cells, -9.8 ps at FF on one endpoint) | s14 sign-off; t13 flow |
+| Setup at SS, func | no negative slack | sign-off on s14 and s15: +0.6 ps at SS in func (ports +9.6 ps), +9.6 ps in shift, +98.3 ps at TT, +139.2 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); routed t13 on extracted parasitics: -11.5 ps on 9 endpoints, +7.9 ps after 18 Vt swaps (post-route stage) | s14 sign-off and flow; t13 post-route |
+| Hold at SS / FF | no negative slack | sign-off on s14 and s15: +14.7 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 + 2 delay cells in the route ECOs (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); routed t13 on extracted parasitics +26.9 ps at SS, +8.1 ps at FF with 2,620 hold cells (scan legs by clock leaf; t12: 8,173 cells) | s14 sign-off; t13 post-route |
 | Flat timing, both levels | no negative slack | func: setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift: hold -73.9 ps (SS) and -49.1 ps (FF); not run on s11r, since the top of this pass is not routed | | `make flat-timing` on s6 and t4 |
 | Partition utilization | 52% | 54.77% of 43,746 um2 routed (s14; s12 54.77%, s11r 54.76%, s6 55.78%), 0.77 points over the band's top | | `make layout-check` on s14 |
 | Channels | at most 12 um | | 10.0 um, 9.99 um to the top region | `make layout-check` on t4 |
@@ -90,7 +97,7 @@ corner with estimated parasitics (hold at the fast corner).
 | Power at TT | | 127.6 mW (s14; s6: 126.2 mW, SRAMs 95.6 mW) | 540.7 mW, of which the four partitions and two SRAMs take 526.6 mW | sign-off, workload run |
 | DRC | none beyond a stock block's | none beyond a stock block's on 92 of 460 windows (35,452 markers in the 14 rules that stock blocks break too, not judged; s14) | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s14, t4 |
 | LVS | no short or open | passes (s14; s13 failed on 28 wire ends missing from its GDS; s6: 1,661 shorts) | 1,289 shorts (t4) | sign-off |
-| Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB); 0 after two for the nine nets of s14's held route; sign-off's routing group finds one M3 corner spacing on s14 | 17,334 (t4, one iteration); 27,276 after the first iteration of t10 and t11, 19,473 after that of t12 (density 0.50, layer reserve), 20,515 after that of t13 (scan legs by leaf), none complete | s12, s14 router and sign-off; t10 to t13 |
+| Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB); 0 after two for the nine nets of s14's held route; sign-off's routing group finds one M3 corner spacing on s14 | 0 after 23 iterations (t13, 4 h 38 min at 12 threads, 28.6 GB; 20,515 after the first); not yet read by sign-off | s12, s14 router and sign-off; t13 router |
 | Spine delay d_ft | taken by the budgets at each corner | 135.1 ps SS, 106.5 ps TT, 88.8 ps FF, register insertion 331.7 / 250.3 / 204.0 ps (views of the routed s13, one session a corner; the SDC takes 136.1, 106.2 and 88.1 ps from s7's tree) | u_stripe0's registers 14.6 ps later than d_ft behind the channel registers (t9) | s13 views, t9 |
 | Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 79,262 at synthesis, 98,397 instances after the tree (s11) | 52,445 at synthesis (t5) | flow synthesis; sign-off size passes |
 | Tile time | 9,500 cycles at one lane | | 8,944 | bench `test=workload` |
@@ -117,24 +124,25 @@ sign-off run on run s15 (SIGNOFF PASS, 29 groups); a route ECO that
 routes only its changed nets; the top's scan legs ordered by clock leaf; its scan shift
 simulation on the routed netlist; the unit benches in CI.
 
-Open: the partition's utilization (54.77%); the top's detailed route on
-the routed partition's views (run t13 is placed, clocked, hold-repaired
-and globally routed), its sign-off and flat timing across both levels;
+Open: the partition's utilization (54.77%); the routed top's final
+stage (run t13 is routed with no router violation and through its
+post-route stage), its sign-off and flat timing across both levels;
 the layout ECO of the late change, its sign-off configurations and
 release 1.0. Each known miss stands in `signoff/pending`.
 
 Weaknesses found and not yet answered:
 
-- The top's first router iteration still leaves 19,473 violations (run
-  t12) and 20,515 with the scan legs reordered (run t13), mostly
-  end-of-line keep-outs and rechecks at M2 pin access in the top region,
-  and its second iteration runs slowly; a complete top route has not
-  been seen. The reorder of the top's scan legs adds 21 mm
-  of scan wire (17,474 to 38,562 um) while it removes 5,553 hold cells.
-- The held route cannot free held nets for a later round: the router
-  refused their guides (DRT-0218), both the saved ones and guides drawn
-  along their wires, so the ECO's route stops at the first round's 201
-  violations after 16 iterations (run s15).
+- The top's detailed route takes 4 h 38 min at 12 threads and 28.6 GB
+  (run t13), 1 h 42 min of it in the second iteration; a change to the
+  top's placement costs that again. The reorder of the top's scan legs
+  adds 21 mm of scan wire (17,474 to 38,562 um) while it removes 5,553
+  hold cells.
+- The held route cannot free held nets named by a finished round's
+  markers: the router refused their saved guides (DRT-0218). Held nets
+  over the change's cells are freed ahead of the route instead, with new
+  guides; the ECO's route still leaves violations in the window of new
+  cells (75 after 14 iterations, run s15, attempt 9), and its held route
+  needs about 20.5 GB at 2 threads.
 
 - Detailed routing of the partition takes about two hours at 14 threads
   and 38 GB (run s11). The router keeps a routed net's wires in its first
