@@ -154,4 +154,18 @@ Iteration Attempt 8 Attempt 9
 8         305       174
 11        242       77
 13        207       75
+15        202       21
+16        201       8
+23        n/a       8
 ========= ========= ========= =========
+
+The router ended its 24 iterations with 8 violations at two spots on M2
+beside the new cells, at about (47.79, 87.88) and (42.35, 90.32) um: 6
+end-of-line keep-outs and 2 metal spacings (``6_0_eco_route_drc.rpt``).
+No routed net breaks the antenna rule and no cell was added for it; the
+held nets then had their own wires back (FLW-1171). The ECO's final
+stage (``make eco-finish``) was started on this database at the end of
+this pass and had not ended; so there is still no ECO layout without
+router violations, no instance count on a routed ECO database and no
+ECO sign-off. The eight violations are to be mended by a further
+scripted round on their two windows.

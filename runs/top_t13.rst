@@ -143,3 +143,29 @@ The picture ``runs/pictures/top_t13_routed.png`` shows the routed top
 with the wires of M2 to M6 drawn (M6 carries the grid's straps over the
 partitions).
 
+
+6. Post-route and final stages
+==============================
+
+``make top-post-route`` (one corner and mode a session on extracted
+parasitics, fixes by Vt swaps): setup at SS in func -11.5 ps on 9
+endpoints before, +7.9 ps after 18 swaps (worst path into
+``u_unloader.g_flit[0].data_q[110]`` behind a four-buffer fan-out tree
+of ``g_up[0].u_rx.read_index_q[1]``); SS shift +4,406.6 ps; hold +26.9
+ps at SS and +8.1 ps at FF in both modes; 15 slow-net drivers swapped
+faster, no slew miss left at SS in the flow's check. ``make top-final``
+wrote the final database, SPEF and GDS. Its stock report reads a drop
+of 5.13% on VDD at the slow corner with the flow's own source model,
+which is not the sign-off's (the command's ir group, with the assumed
+bump feed, was not run on this run).
+
+``make flat-timing`` with run s15's partition: the session at SS in
+func reads setup -195.6 ps, all on the crossing into ``u_stripe0``,
+from the lockup latch of the top's scan leg 15 into ``u_stripe0``'s
+``u_down.owed_q[3]``; hold +13.1 ps, crossings +79.8 ps. The top SDC's
+false path to the partitions' ``w_scan_in`` pins names hierarchical
+pins that the flat netlist does not offer as endpoints (STA warning
+1551), so this session times shift-only paths at the functional clock.
+The other three sessions were not run to their end, and the sign-off
+command's routing group, started on this run, had not ended at the end
+of this pass.

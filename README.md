@@ -76,8 +76,9 @@ and the first 16 router iterations on its 763 changed nets leave 201
 violations, most of them in one window of new cells under held wires.
 The held nets whose metal lies over a new or resized cell (377) are now
 routed again with the changed nets, with new guides from the global
-router: 75 violations after 14 iterations, against 207 (attempt 9;
-`runs/eco.rst`). No ECO layout without router violations exists yet.
+router: 8 violations after 24 iterations at two spots on M2, against 201
+after 16 (attempt 9; `runs/eco.rst`). No ECO layout without router
+violations exists yet.
 
 The table gives each target against the latest measured result and the
 run that produced it. Sign-off figures are those of the first whole runs
@@ -89,7 +90,7 @@ corner with estimated parasitics (hold at the fast corner).
 | Sign-off | SIGNOFF PASS | whole run on s15: SIGNOFF PASS, 29 passed (`runs/signoff_dog_stripe_s15.log`); s14 before it: SIGNOFF FAIL, 27 passed, on one M3 corner spacing at a route-ECO wire | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | whole runs on s14 and t4 |
 | Setup at SS, func | no negative slack | sign-off on s14 and s15: +0.6 ps at SS in func (ports +9.6 ps), +9.6 ps in shift, +98.3 ps at TT, +139.2 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); routed t13 on extracted parasitics: -11.5 ps on 9 endpoints, +7.9 ps after 18 Vt swaps (post-route stage) | s14 sign-off and flow; t13 post-route |
 | Hold at SS / FF | no negative slack | sign-off on s14 and s15: +14.7 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 + 2 delay cells in the route ECOs (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); routed t13 on extracted parasitics +26.9 ps at SS, +8.1 ps at FF with 2,620 hold cells (scan legs by clock leaf; t12: 8,173 cells) | s14 sign-off; t13 post-route |
-| Flat timing, both levels | no negative slack | func: setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift: hold -73.9 ps (SS) and -49.1 ps (FF); not run on s11r, since the top of this pass is not routed | | `make flat-timing` on s6 and t4 |
+| Flat timing, both levels | no negative slack | s15 with t13 at SS in func: setup -195.6 ps, all on the crossing into `u_stripe0` from the top's scan leg 15 (a shift path that the flat session times in func), hold +13.1 ps; other sessions not run to their end. Earlier s6 with t4: func setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift hold -73.9 / -49.1 ps | | `make flat-timing` on s15 and t13 (func_SS only); s6 and t4 |
 | Partition utilization | 52% | 54.77% of 43,746 um2 routed (s14; s12 54.77%, s11r 54.76%, s6 55.78%), 0.77 points over the band's top | | `make layout-check` on s14 |
 | Channels | at most 12 um | | 10.0 um, 9.99 um to the top region | `make layout-check` on t4 |
 | SLVT share | at most 32% | 7.11% (s6 routed), 8.2% placed (s7) | 14.58% | `make layout-check` on s6, t4 |
@@ -140,9 +141,19 @@ Weaknesses found and not yet answered:
 - The held route cannot free held nets named by a finished round's
   markers: the router refused their saved guides (DRT-0218). Held nets
   over the change's cells are freed ahead of the route instead, with new
-  guides; the ECO's route still leaves violations in the window of new
-  cells (75 after 14 iterations, run s15, attempt 9), and its held route
+  guides; the ECO's route still leaves 8 violations beside the new
+  cells after 24 iterations (run s15, attempt 9), and its held route
   needs about 20.5 GB at 2 threads.
+- Flat timing of the routed top (t13) with the partition of record (s15)
+  at SS in func reads setup -195.6 ps (TNS -1,279.8 ps, not read
+  further), all on the crossing from the top into `u_stripe0`: the worst
+  path runs from the lockup latch of the top's scan leg 15 into
+  `u_stripe0`'s `u_down.owed_q[3]`, a scan path. The top SDC's false
+  path to the partitions' `w_scan_in` pins names hierarchical pins that
+  the flat netlist does not offer as endpoints (STA warning 1551), so
+  the flat session times these shift-only paths at the functional clock.
+  Hold there is +13.1 ps (crossings +79.8 ps). The other three sessions
+  were not run to their end.
 
 - Detailed routing of the partition takes about two hours at 14 threads
   and 38 GB (run s11). The router keeps a routed net's wires in its first
