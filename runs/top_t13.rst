@@ -166,6 +166,11 @@ from the lockup latch of the top's scan leg 15 into ``u_stripe0``'s
 false path to the partitions' ``w_scan_in`` pins names hierarchical
 pins that the flat netlist does not offer as endpoints (STA warning
 1551), so this session times shift-only paths at the functional clock.
-The other three sessions were not run to their end, and the sign-off
-command's routing group, started on this run, had not ended at the end
-of this pass.
+The session at FF in func passes (setup +158.4 ps, hold +0.9 ps,
+crossings hold +23.5 ps), and the one at SS in shift passes (hold +16.3
+ps); the one at FF in shift was not run to its end.
+
+``signoff run signoff/dog_top.toml --only routing`` on this run (27
+min at 4 cores): the routing group finds no violation; its one failing
+item was the pending row ``dog_top:routing``, which nothing failed
+under, and the row is removed (``runs/signoff_dog_top_t13_routing.log``).

@@ -90,7 +90,7 @@ corner with estimated parasitics (hold at the fast corner).
 | Sign-off | SIGNOFF PASS | whole run on s15: SIGNOFF PASS, 29 passed (`runs/signoff_dog_stripe_s15.log`); s14 before it: SIGNOFF FAIL, 27 passed, on one M3 corner spacing at a route-ECO wire | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | whole runs on s14 and t4 |
 | Setup at SS, func | no negative slack | sign-off on s14 and s15: +0.6 ps at SS in func (ports +9.6 ps), +9.6 ps in shift, +98.3 ps at TT, +139.2 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); routed t13 on extracted parasitics: -11.5 ps on 9 endpoints, +7.9 ps after 18 Vt swaps (post-route stage) | s14 sign-off and flow; t13 post-route |
 | Hold at SS / FF | no negative slack | sign-off on s14 and s15: +14.7 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 + 2 delay cells in the route ECOs (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); routed t13 on extracted parasitics +26.9 ps at SS, +8.1 ps at FF with 2,620 hold cells (scan legs by clock leaf; t12: 8,173 cells) | s14 sign-off; t13 post-route |
-| Flat timing, both levels | no negative slack | s15 with t13 at SS in func: setup -195.6 ps, all on the crossing into `u_stripe0` from the top's scan leg 15 (a shift path that the flat session times in func), hold +13.1 ps; other sessions not run to their end. Earlier s6 with t4: func setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift hold -73.9 / -49.1 ps | | `make flat-timing` on s15 and t13 (func_SS only); s6 and t4 |
+| Flat timing, both levels | no negative slack | s15 with t13 at SS in func: setup -195.6 ps, all on the crossing into `u_stripe0` from the top's scan leg 15 (a shift path that the flat session times in func), hold +13.1 ps; FF func and SS shift pass, FF shift not run to its end. Earlier s6 with t4: func setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift hold -73.9 / -49.1 ps | | `make flat-timing` on s15 and t13 (three of four sessions); s6 and t4 |
 | Partition utilization | 52% | 54.77% of 43,746 um2 routed (s14; s12 54.77%, s11r 54.76%, s6 55.78%), 0.77 points over the band's top | | `make layout-check` on s14 |
 | Channels | at most 12 um | | 10.0 um, 9.99 um to the top region | `make layout-check` on t4 |
 | SLVT share | at most 32% | 7.11% (s6 routed), 8.2% placed (s7) | 14.58% | `make layout-check` on s6, t4 |
@@ -98,7 +98,7 @@ corner with estimated parasitics (hold at the fast corner).
 | Power at TT | | 127.6 mW (s14; s6: 126.2 mW, SRAMs 95.6 mW) | 540.7 mW, of which the four partitions and two SRAMs take 526.6 mW | sign-off, workload run |
 | DRC | none beyond a stock block's | none beyond a stock block's on 92 of 460 windows (35,452 markers in the 14 rules that stock blocks break too, not judged; s14) | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s14, t4 |
 | LVS | no short or open | passes (s14; s13 failed on 28 wire ends missing from its GDS; s6: 1,661 shorts) | 1,289 shorts (t4) | sign-off |
-| Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB); 0 after two for the nine nets of s14's held route; sign-off's routing group finds one M3 corner spacing on s14 | 0 after 23 iterations (t13, 4 h 38 min at 12 threads, 28.6 GB; 20,515 after the first); not yet read by sign-off | s12, s14 router and sign-off; t13 router |
+| Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB); 0 after two for the nine nets of s14's held route; sign-off's routing group finds one M3 corner spacing on s14 | 0 after 23 iterations (t13, 4 h 38 min at 12 threads, 28.6 GB; 20,515 after the first); the command's routing group on t13 finds no violation (6 of 7 items pass, the seventh asks that the pending row go, which it has) | s12, s14 router and sign-off; t13 router and `signoff run --only routing` (`runs/signoff_dog_top_t13_routing.log`) |
 | Spine delay d_ft | taken by the budgets at each corner | 135.1 ps SS, 106.5 ps TT, 88.8 ps FF, register insertion 331.7 / 250.3 / 204.0 ps (views of the routed s13, one session a corner; the SDC takes 136.1, 106.2 and 88.1 ps from s7's tree) | u_stripe0's registers 14.6 ps later than d_ft behind the channel registers (t9) | s13 views, t9 |
 | Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 79,262 at synthesis, 98,397 instances after the tree (s11) | 52,445 at synthesis (t5) | flow synthesis; sign-off size passes |
 | Tile time | 9,500 cycles at one lane | | 8,944 | bench `test=workload` |
@@ -152,8 +152,9 @@ Weaknesses found and not yet answered:
   path to the partitions' `w_scan_in` pins names hierarchical pins that
   the flat netlist does not offer as endpoints (STA warning 1551), so
   the flat session times these shift-only paths at the functional clock.
-  Hold there is +13.1 ps (crossings +79.8 ps). The other three sessions
-  were not run to their end.
+  Hold there is +13.1 ps (crossings +79.8 ps). The sessions at FF in
+  func and SS in shift pass; the one at FF in shift was not run to its
+  end.
 
 - Detailed routing of the partition takes about two hours at 14 threads
   and 38 GB (run s11). The router keeps a routed net's wires in its first
