@@ -55,7 +55,7 @@ define ci_step
 	exit $$status
 endef
 
-test: model-test vectors-check design-check function stripe-check-ci early unit-benches unit-benches-selftest
+test: model-test vectors-check design-check function stripe-check-ci early unit-benches unit-benches-selftest eco-guides-selftest
 	@echo "make test: every step passed"
 
 # Model and file checks

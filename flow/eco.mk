@@ -19,8 +19,8 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            NUM_CORES=$(ECO_CORES) \
            DONT_USE_CELLS="$(STRIPE_DONT_USE)"
 
-.PHONY: eco-designs eco-build eco-source eco-synth eco-layout eco-route eco-finish eco-count eco-abstract eco-top \
-        eco-count-selftest eco-handoff signoff-eco-stripe signoff-eco-top
+.PHONY: eco-designs eco-build eco-source eco-synth eco-layout eco-route eco-mend eco-mend-stage eco-finish eco-count eco-abstract eco-top \
+        eco-count-selftest eco-guides-selftest eco-handoff signoff-eco-stripe signoff-eco-top
 
 eco-build:
 	$(MAKE) --no-print-directory eco-source
@@ -136,14 +136,38 @@ eco-layout:
 	  ECO_SYNTH=$(ECO_SYNTH_RESULTS)/1_synth.odb ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  ECO_FREE_ROUNDS=$(ECO_FREE_ROUNDS) ECO_FREE_CROSSING=$(ECO_FREE_CROSSING) ECO_PROOF_SECONDS=$(ECO_PROOF_SECONDS) \
 	  PROJECT_SDC=$(CURDIR)/flow/sdc/dog_stripe.sdc
-	$(MAKE) --no-print-directory eco-finish
+	$(MAKE) --no-print-directory eco-mend
 
 # Routing again from the patched database that eco-layout saved
 eco-route:
 	@test -f $(ECO_RESULTS)/6_0_eco_placed.odb || (echo "eco-route: no patched database, make eco-layout first"; exit 1)
+	rm -f $(ECO_RESULTS)/6_1_fill_unmended.odb
 	$(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_stage \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_FREE_ROUNDS=$(ECO_FREE_ROUNDS) \
 	  ECO_FREE_CROSSING=$(ECO_FREE_CROSSING)
+	$(MAKE) --no-print-directory eco-mend
+
+# Mending of the ECO route's last markers (eco_mend.tcl): the nets that
+# they name are routed again with every other net held. The route's own
+# database and report are kept as 6_1_fill_unmended.odb and
+# 6_0_eco_route_drc.rpt; a route without markers is passed on as it is.
+ECO_MEND_ROUNDS     ?= 3
+ECO_MEND_ITERATIONS ?= 24
+ECO_ROUTE_REPORT    := $(ECO_WORK)/reports/asap7/dog_stripe/$(ECO_VARIANT)/6_0_eco_route_drc.rpt
+
+eco-mend-stage:
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || (echo "eco-mend: no routed ECO database, make eco-route first"; exit 1)
+	@test -f $(ECO_ROUTE_REPORT) || (echo "eco-mend: no ECO route report $(ECO_ROUTE_REPORT)"; exit 1)
+	test -f $(ECO_RESULTS)/6_1_fill_unmended.odb || cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill_unmended.odb
+	if grep -q 'violation type:' $(ECO_ROUTE_REPORT); then \
+	  $(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_mend.tcl RUN_LOG_NAME_STEM=6_2_eco_mend_stage \
+	    ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) ECO_MEND_ITERATIONS=$(ECO_MEND_ITERATIONS) \
+	    ECO_MEND_REPORT=$(ECO_ROUTE_REPORT); \
+	else \
+	  echo "eco-mend: the ECO route left no marker"; cp $(ECO_RESULTS)/6_1_fill_unmended.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	fi
+
+eco-mend: eco-mend-stage
 	$(MAKE) --no-print-directory eco-finish
 
 eco-finish:
@@ -179,6 +203,15 @@ eco-count-selftest:
 	  cat $(ECO_DIR)/selftest/eco_count_over.log; echo "eco-count-selftest: eco_count_over did not fail as expected"; exit 1; \
 	fi; \
 	echo "eco-count-selftest: eco_count_over fails as expected: $$(grep -m1 '^FAIL  touched' $(ECO_DIR)/selftest/eco_count_over.log)"
+
+# The guard of the ECO route and its mending that new guides reach every
+# pin of their net (held_route::guides_cover), on a case with guides that
+# miss a pin and one with guides that do not
+eco-guides-selftest:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(CURDIR) \
+	  openroad -no_init -exit -threads 1 flow/scripts/guides_cover_selftest.tcl > $(BUILD)/eco_guides_selftest.log 2>&1 \
+	  || (cat $(BUILD)/eco_guides_selftest.log; exit 1)
+	@grep '^guides_cover_selftest' $(BUILD)/eco_guides_selftest.log
 
 # ============================================================================
 # Top level

@@ -12,6 +12,7 @@ FLAT_CASES    := $(FLAT_OUT)/cases
 # flow (routed ORFS results), signoff (each level's sign-off output) or
 # placed (a dry run on stand-ins written from the placed databases)
 FLAT_SOURCE ?= flow
+FLAT_TOP_SDC ?= $(CURDIR)/flow/sdc/dog_top.sdc
 
 FLAT_MACROS     := fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram7_256x256
 FLAT_MACRO_LIBS := $(FLAT_MACROS:%=$(FLAT_PLATFORM)/lib/NLDM/%.lib)
@@ -66,10 +67,15 @@ flat_session = FLAT_PLATFORM=$(FLAT_PLATFORM) \
                FLAT_STRIPE_SPEF=$(subst CORNER,$(call flat_corner,$(1)),$(FLAT_STRIPE_SPEF)) \
                FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
                FLAT_TOP_SPEF=$(subst CORNER,$(call flat_corner,$(1)),$(FLAT_TOP_SPEF)) \
-               FLAT_TOP_SDC=$(CURDIR)/flow/sdc/dog_top.sdc \
+               FLAT_TOP_SDC=$(FLAT_TOP_SDC) \
                sta -no_init -threads 1 -exit scripts/flat_timing.tcl
 
 FLAT_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# A pin that the top SDC names as an endpoint is a module pin flat
+# (warning 1551), and its exception is lost. Only the partitions' scan
+# inputs may stand so, since flat_timing.tcl names their paths again with
+# -through; any other fails the session.
 
 # Every session runs even when one fails, and the summary takes the line
 # of each that got that far.
@@ -90,7 +96,10 @@ $(FLAT_SESSIONS:%=flat-%): flat-%:
 	@mkdir -p $(FLAT_OUT)
 	@echo "flat timing $*: $(FLAT_OUT)/$*.log"
 	@$(call flat_session,$*) > $(FLAT_OUT)/$*.log 2>&1; \
-	status=$$?; grep '^FLAT' $(FLAT_OUT)/$*.log; exit $$status
+	status=$$?; grep '^FLAT' $(FLAT_OUT)/$*.log; \
+	if grep 'Warning 1551' $(FLAT_OUT)/$*.log | grep -v "'u_stripe[0-3]/[we]_scan_in\[[0-9]*\]'"; then \
+	  echo "FLAT FAIL: $*: the top SDC names endpoints that the flat netlist lacks (above)"; status=1; \
+	fi; exit $$status
 
 # ============================================================================
 # Placed stand-ins
@@ -116,7 +125,9 @@ $(FLAT_PLACED)/dog_top.v: $(TOP_RESULTS)/3_place.odb
 # ============================================================================
 
 # The script must stop on a partition SPEF cut after 2,000 nets and on one
-# that is absent. The target passes when both sessions fail for that reason.
+# that is absent, and a session must fail on a top SDC with an exception
+# to a partition pin other than a scan input. The target passes when each
+# session fails for that reason.
 flat-bad-input: $(FLAT_STAND_INS)
 	mkdir -p $(FLAT_CASES)
 	awk '/^\*D_NET/ && ++nets > 2000 { exit } { print }' \
@@ -127,3 +138,8 @@ flat-bad-input: $(FLAT_STAND_INS)
 	! $(FLAT_SUBMAKE) flat-func_SS FLAT_PLACED=$(FLAT_PLACED) FLAT_OUT=$(FLAT_CASES)/absent \
 	  FLAT_STRIPE_SPEF=$(FLAT_CASES)/absent.spef
 	grep -q '^FLAT FAIL: .*missing' $(FLAT_CASES)/absent/func_SS.log
+	{ cat flow/sdc/dog_top.sdc; echo 'set_false_path -setup -to [get_pins {u_stripe0/w_up_credit[0]}]'; } \
+	  > $(FLAT_CASES)/dog_top_module_pin.sdc
+	! $(FLAT_SUBMAKE) flat-func_SS FLAT_PLACED=$(FLAT_PLACED) FLAT_OUT=$(FLAT_CASES)/module_pin \
+	  FLAT_TOP_SDC=$(abspath $(FLAT_CASES)/dog_top_module_pin.sdc) > $(FLAT_CASES)/module_pin.out
+	grep -q '^FLAT FAIL: .*endpoints that the flat netlist lacks' $(FLAT_CASES)/module_pin.out

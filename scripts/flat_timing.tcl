@@ -194,6 +194,25 @@ if {[catch {read_sdc $top_sdc} error]} {
 }
 unset_disable_timing $partition_clock
 
+# Outside shift the top SDC drops setup to the partitions' scan inputs
+# (set_false_path -setup -to, with its reason there). At the top's
+# sign-off those are pins of the partition macros. Flat, they are
+# hierarchical pins, which OpenSTA does not take as endpoints (warning
+# 1551), so the exception is lost and the flat session timed the scan
+# legs at the functional clock (-195.6 ps at SS on runs s15 and t13). Each
+# of these pins reaches only the scan input of its segment's first flop,
+# through the partition's input buffer and hold cells (6_final.v of s15:
+# w_scan_in[0] to hold15803, scan_east0_in_buffer and on to SI), so the
+# same paths are named here with -through.
+set scan_inputs [get_pins -quiet {u_stripe*/w_scan_in[*] u_stripe0/e_scan_in[*]
+                                  u_stripe1/e_scan_in[*] u_stripe2/e_scan_in[*]}]
+if {$mode ne "shift" && [llength [get_cells -quiet {scan_chain*_lockup}]]} {
+  if {[llength $scan_inputs] != 7 * 16} {
+    fail "$run: [llength $scan_inputs] partition scan inputs found, not 112"
+  }
+  set_false_path -setup -through $scan_inputs
+}
+
 set forwarded [get_clocks -quiet clk_fwd*]
 if {[llength $forwarded]} {
   delete_generated_clock $forwarded

@@ -261,6 +261,14 @@ proc held_route::marker_nets {report} {
   return $names
 }
 
+# The number of markers in a router report
+proc held_route::marker_count {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  return [regexp -all {violation type:} $text]
+}
+
 # Frees the held nets named in names for the next route: each gets the
 # guides of its last global route back and loses its wire, so that the
 # router routes it again beside the changed nets. A net whose saved guides

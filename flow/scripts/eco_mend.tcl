@@ -1,0 +1,124 @@
+# ============================================================================
+# eco_mend.tcl               Mending of the ECO route's last markers on the
+#                            routed and filled partition
+# ============================================================================
+
+# The ECO route (eco_route.tcl) routes the changed nets, and the held nets
+# over the change's cells, among held metal. Attempt 9 on run s15 stopped
+# at 8 markers after 24 iterations, all between one net that it had
+# routed again (net12740) and two held nets (_062380_, _062337_) at two
+# spots on M2: the router cannot move a held net, so it cannot clear them.
+# This stage frees the nets that the last markers name, whether routed
+# in the ECO or held, gives them new guides from the global router's
+# incremental mode, holds every other routed net as it is, and routes the
+# freed nets again. A round that leaves markers frees the nets that its
+# own markers name as well, up to ECO_MEND_ROUNDS rounds. It reads the
+# route's database as saved before the stage (6_1_fill_unmended.odb) and
+# writes 6_1_fill.odb, which the final stage takes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill_unmended.odb
+set block [ord::get_db_block]
+
+foreach name {ECO_MEND_ROUNDS ECO_MEND_ITERATIONS ECO_MEND_REPORT} {
+  if {![info exists ::env($name)]} {
+    utl::error FLW 1190 "eco_mend.tcl needs $name"
+  }
+}
+
+source [file join [file dirname [info script]] held_route.tcl]
+source [file join [file dirname [info script]] incremental_route.tcl]
+
+# New guides for the named nets: each loses its wire and is marked for
+# the incremental global route by taking one pin off and back on (as in
+# eco_route.tcl). Stops when a net has no cell pin or when its new guides
+# miss one of its pins.
+proc eco_mend_reguide {names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1191 "net $name of a marker is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      utl::error FLW 1192 "net $name of a marker has no cell pin to mark it by"
+    }
+    set inst [$iterm getInst]
+    set untouchable [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch [lindex $untouchable 0]
+    $inst setDoNotTouch [lindex $untouchable 1]
+  }
+  global_route -end_incremental
+  set uncovered {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![held_route::guides_cover $net $guides]} { lappend uncovered $name }
+  }
+  if {[llength $uncovered]} {
+    utl::error FLW 1193 "[llength $uncovered] of [llength $names] nets given new guides miss a pin: [lrange $uncovered 0 4]"
+  }
+}
+
+# The markers of the route before this stage
+set report_in $::env(ECO_MEND_REPORT)
+if {![file exists $report_in]} {
+  utl::error FLW 1194 "no router report $report_in to mend from"
+}
+set names [held_route::marker_nets $report_in]
+set markers_in [held_route::marker_count $report_in]
+utl::info FLW 1195 "$markers_in markers in $report_in name [llength $names] nets: $names"
+
+set freed {}
+set route_args {}
+for {set round 1} {$round <= $::env(ECO_MEND_ROUNDS) && [llength $names]} {incr round} {
+  set new {}
+  foreach name $names {
+    if {$name ni $freed} { lappend new $name }
+  }
+  set freed [lsort -unique [concat $freed $names]]
+  if {[llength $new] == 0} {
+    utl::warn FLW 1196 "round $round: the markers name no net that is not already free"
+    break
+  }
+  eco_mend_reguide $freed
+  set held_nets [held_route::hold $freed]
+  set report $::env(REPORTS_DIR)/6_2_eco_mend_drc_round$round.rpt
+  set route_args [incremental_route_arguments $report $::env(ECO_MEND_ITERATIONS)]
+  incremental_route $route_args $::env(LOG_DIR)/6_2_eco_mend_round$round.log
+  held_route::release $held_nets
+  set count [held_route::marker_count $report]
+  utl::info FLW 1197 "round $round: [llength $freed] nets routed again, $count markers left"
+  file copy -force $report $::env(REPORTS_DIR)/6_2_eco_mend_drc.rpt
+  if {$count == 0} break
+  set names [held_route::marker_nets $report]
+}
+
+# Rerouted nets can break the antenna rule: the stage stops on one, since
+# the repair would add cells after the ECO's record was written
+set antenna 0
+foreach name $freed {
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "SIGNAL"} { incr antenna [check_antennas -net $name] }
+}
+if {$antenna > 0} {
+  utl::error FLW 1198 "$antenna antenna violations on the nets routed again"
+}
+
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
