@@ -134,10 +134,23 @@ module dog_exchange_rx
   end
 
   // Overflow
+`ifndef SYNTHESIS
+  // The check starts with the first reset: before it the registers hold
+  // their power-up values, which the sign-off's gate simulation draws at
+  // random (seed2, seed3) or sets to ones.
+  logic reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && push && fill_q == COUNT_BITS'(DEPTH) && !take) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && !rst && push && fill_q == COUNT_BITS'(DEPTH) && !take) begin
       assert (0) else $error("dog_exchange_rx overflow");
     end
   end
+`endif
 
 endmodule

@@ -119,11 +119,24 @@ module dog_resample
   end
 
   // Capture check
+`ifndef SYNTHESIS
+  // The check starts with the first reset: before it the registers hold
+  // their power-up values, which the sign-off's gate simulation draws at
+  // random (seed2, seed3) or sets to ones.
+  logic reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && active_q && particle_count != particle_count_q) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && !rst && active_q && particle_count != particle_count_q) begin
       assert (0) else $error("dog_resample: stored count changed during RESAMPLE");
     end
   end
+`endif
 
   // ==========================================================================
   // Particle prefetch

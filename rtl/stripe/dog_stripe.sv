@@ -972,11 +972,24 @@ module dog_stripe
   assign resample_final = resample_up_valid;
 
   // Release check
+`ifndef SYNTHESIS
+  // The check starts with the first reset: before it the registers hold
+  // their power-up values, which the sign-off's gate simulation draws at
+  // random (seed2, seed3) or sets to ones.
+  logic reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && in_resample && memory_free && (resample_pa_valid != '0 || resample_cm_valid != '0)) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && !rst && in_resample && memory_free && (resample_pa_valid != '0 || resample_cm_valid != '0)) begin
       assert (0) else $error("dog_stripe: RESAMPLE read after copy A and the cell masses were released");
     end
   end
+`endif
 
   // ==========================================================================
   // Unload
