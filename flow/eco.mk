@@ -176,7 +176,12 @@ eco-finish:
 	$(ECO_LAYOUT_MAKE) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
 	   $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc \
-	   $(ECO_RESULTS)/eco_cells.txt $(ECO_RESULTS)/frozen_except.toml $(ECO_OUT)/
+	   $(ECO_RESULTS)/eco_cells.txt $(ECO_OUT)/
+	@# The [frozen] except list of sign-off: frozen cells removed or placed
+	@# elsewhere (a cell resized in place is no placement change)
+	-$(PYTHON) scripts/eco_count.py --frozen $(ECO_START_DEF) --changed $(ECO_OUT)/6_final.def \
+	  --except-out $(ECO_OUT)/frozen_except.toml > $(ECO_OUT)/eco_count.log
+	test -f $(ECO_OUT)/frozen_except.toml
 	@ls -l $(ECO_OUT)
 
 # ============================================================================

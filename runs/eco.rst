@@ -39,6 +39,10 @@ Attempt      Start      Result
 7            run s14    memory group of 22 GB; see section 3
 8            run s15    route in rounds that free the held nets named
                         by the router's markers; see section 4
+9            run s15    held nets over the new cells routed again with
+                        the changed nets; 8 markers left; see section 5
+9 + mend     run s15    the nets of those 8 markers routed again with
+                        every other net held: no marker; see section 6
 ============ ========== ==============================================
 
 Each stop was mended in the script: the do-not-touch flags are lifted
@@ -169,3 +173,99 @@ this pass and had not ended; so there is still no ECO layout without
 router violations, no instance count on a routed ECO database and no
 ECO sign-off. The eight violations are to be mended by a further
 scripted round on their two windows.
+
+6. Mending the last markers (attempt 9, run s15)
+================================================
+
+All 8 markers of attempt 9 lie between one net that the route had
+freed, ``net12740`` (a held net over a new cell), and two held nets,
+``_062380_`` at (47.79, 87.88) um and ``_062337_`` at (42.35, 90.32) um.
+The router cannot move a held net, so no further iteration could clear
+them. A scripted stage (``make eco-mend``, ``eco_mend.tcl``) now follows
+the route: it reads the routed and filled database, frees the nets that
+the route's markers name, gives them new guides from the global
+router's incremental mode (checked to reach every pin, FLW-1193), holds
+every other routed net as fixed metal (90,919 nets as 1,748,456 special
+boxes) and routes the freed nets again, for up to three rounds, each
+freeing the nets that the last round's markers name. ``make eco-layout``
+and ``make eco-route`` run it before the final stage.
+
+On attempt 9's database, round 1 freed the three nets and routed them in
+14 min 15 s at 4 threads (peak 9.4 GB; a first start at 3 threads was
+ended by the kernel for memory while a sign-off run of the top, two
+flat timing sessions and a simulation build ran beside it). Violations by iteration: 39, 34, 22, 15,
+15, 11 (5th), 9 (11th), 7 (13th), 4 (15th), 0 (17th). No antenna
+violation on the three nets, so no second round ran and no cell was
+added (logs ``6_2_eco_mend_stage.log``, ``6_2_eco_mend_round1.log``,
+report ``6_2_eco_mend_drc.rpt``: empty).
+
+The final stage (``make eco-finish``) then wrote the ECO database of
+record (``build/eco/dog_stripe/6_final.*``). Its stock report reads a
+drop of 7.91% at the slow corner with the flow's own source model; that
+is not the sign-off figure.
+
+``make eco-count`` on it (frozen run s15 against the ECO):
+
+========== ========= ==========
+Change     Instances Fill cells
+========== ========= ==========
+added      381       402
+removed    111       479
+resized    5         228
+moved      0         0
+touched    497       1,109
+========== ========= ==========
+
+497 instances touched, 0.55% of the frozen partition's 90,226 (fill,
+decap and tap cells not counted; limit 3%, 2,706 instances): PASS.
+``make eco-abstract`` wrote the changed partition's views one corner a
+session and ``make eco-top`` the top's GDS with the changed partition.
+
+
+7. First sign-off run of the ECO (stopped)
+==========================================
+
+``signoff run signoff/dog_stripe_eco.toml`` on that database was stopped
+after 16 of its groups, once four had failed, to give the machine to the
+top's sign-off (``runs/signoff_dog_stripe_eco_a9_stopped.log``). Lock,
+placement, size, structure, design, grid, coverage, bench, crossings,
+parasitics, electrical and corners passed. The failures, with their
+causes as far as they were read:
+
+- frozen: 112 changes against the frozen placement, 111 removed cells
+  and one resized cell placed elsewhere (``_065956_``), because the
+  configuration let only ``eco_*`` pass and never read
+  ``frozen_except.toml``. The configuration now includes that file, and
+  ``make eco-finish`` writes it from the two DEFs
+  (``scripts/eco_count.py --except-out``): the prefix ``eco_`` and each
+  frozen cell removed or placed elsewhere. The patch's own list also
+  named four cells resized in place, which the check counts as no change
+  and refuses as unused names; ``signoff run --only frozen`` with the
+  include and the patch's list failed on those four alone. The regenerated
+  list (109 names) has not yet been through the check.
+- lvs: 6 shorts, all beside the new flops of ``u_update`` between x = 87
+  and 98 um and y = 55.6 and 56.8 um: for example a V2-V3 via of the
+  changed net ``eco_u_update.factor_word_next[55]`` at (95.697, 56.043)
+  um lies on an M2 segment of the held net ``_008633_``. The ECO route
+  reported no violation there: the router was given the held nets as
+  special wires read from the database, and 'signoff help closing'
+  (ECOs) holds wires from a DEF in a scratch session, since from the
+  database the router crashed. Why the router did not see these shapes
+  was not found.
+- slack: setup -22.5 ps at SS in func on 20 of 37,715 endpoints (165.2 ps
+  in all); the worst path runs from ``u_update.free_quotient_q[0]``
+  through the new ``eco__065757_`` (OA211x2, fanout 5) and
+  ``eco__118095_`` (AO32x1, 135 ps) into ``u_update.up_data[116]``. The
+  patch's own repair gave these RVT cells no faster variant.
+- equiv: 43 of 17,962 registers' next states differ from the ECO's
+  synthesised netlist. The patch names its new registers with the prefix
+  ``eco_``, so 11 registers of the synthesised netlist
+  (``u_update.factor_word_q[48]`` ...) find no partner, and 131 of the
+  final netlist (``u_update.conflict_mass[0]`` ...) find none either;
+  'signoff help closing' (ECOs) says the changed registers keep their
+  synthesised names.
+
+Each of these needs a new ECO layout (register names, the held route
+from a DEF, faster cells on the new paths), about three hours of route
+at two threads; none was started in this pass, so the ECO is not signed
+off and the top has not been signed off on the changed views.

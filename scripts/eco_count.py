@@ -81,6 +81,26 @@ def physical(master, patterns):
     return any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns)
 
 
+def write_except(path, frozen, changed, patterns):
+    """Sign-off's [frozen] placement check counts a frozen cell that is
+    removed or placed elsewhere, but not one resized in place, and fails on
+    an except name that matches no change. The list takes the ECO's prefix
+    and each such frozen cell; fill, decap and tap cells are not checked."""
+    names = []
+    for name, (master, *place) in frozen.items():
+        if physical(master, patterns) or fnmatch.fnmatchcase(name, "eco_*"):
+            continue
+        if name not in changed or changed[name][1:] != tuple(place):
+            names.append(name.replace("\\", ""))
+    with open(path, "w") as stream:
+        stream.write("# Written by scripts/eco_count.py --except-out from the frozen and the\n")
+        stream.write("# changed DEF: the frozen cells that the ECO removed or placed elsewhere\n")
+        stream.write("[frozen]\nexcept = [\n  'eco_*',\n")
+        for name in sorted(names):
+            stream.write(f"  '{name}',\n")
+        stream.write("]\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True, help="DEF of the frozen partition")
@@ -88,6 +108,7 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--physical", nargs="*", default=PHYSICAL, help="masters listed but not counted")
     parser.add_argument("--list", action="store_true", help="print every touched instance")
+    parser.add_argument("--except-out", help="write the [frozen] except list of sign-off's placement check here")
     args = parser.parse_args()
 
     try:
@@ -124,6 +145,9 @@ def main():
             fill["removed"] += 1
         else:
             rows["removed"].append(f"{name} {master}")
+
+    if args.except_out:
+        write_except(args.except_out, frozen, changed, args.physical)
 
     base = sum(1 for master, *_ in frozen.values() if not physical(master, args.physical))
     touched = sum(len(names) for names in rows.values())

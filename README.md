@@ -218,7 +218,7 @@ read_slang, Verilator, Icarus Verilog, Python 3, rumur (Debian package, for
 
 | Command | What it does |
 |---|---|
-| `make -j 8 test` | the CI test (`.ci/run`; each step's log in `build/ci/`): model checks, vector regeneration check, design file list, `signoff run --only lock,design,bench,coverage,mutants`, the partition through global placement with its flow and floorplan checks, `signoff run --early` on both levels, and the unit benches with their fault selftest |
+| `make -j 8 test` | the CI test (`.ci/run`; each step's log in `build/ci/`): model checks, vector regeneration check, design file list, `signoff run --only lock,design,bench,coverage,mutants`, the partition through global placement with its flow and floorplan checks, `signoff run --early` on both levels, the unit benches with their fault selftest, and the ECO route's guide check on a case with guides that miss a pin |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` at both levels, the project's own checks and the hand-off views (hours) |
 | `make model` | the two Murphi models (outside CI) |
 | `make vectors` | regenerates the generated cases in `tests/cases` from the model |
@@ -228,7 +228,7 @@ read_slang, Verilator, Icarus Verilog, Python 3, rumur (Debian package, for
 | `make reset-sim latency-check layout-check ir-check` | the project's checks: four-state reset simulation, register latencies, utilization, channels and SLVT share, IR drop split |
 | `make flat-timing` | flat timing of both levels with extracted parasitics at SS and FF in both modes |
 | `make scan-sim-stripe scan-sim-top` | scan shift simulation through every chain |
-| `make checks-selftest flat-bad-input scan-sim-selftest` | each project check on its bad input, where it must fail |
+| `make checks-selftest flat-bad-input scan-sim-selftest eco-count-selftest eco-guides-selftest` | each project check on its bad input, where it must fail |
 | `make picture PICTURE_ODB=... PICTURE_PNG=...` | a layout picture of a database (cells, wires hidden) |
 | `make stripe-path-picture PICTURE_ODB=... PICTURE_SPEF=... PICTURE_PNG=...` | the same with the worst setup path at SS highlighted (`top-path-picture` at the top) |
 | `scripts/signoff_table.py`, `scripts/timing_classes.py` | tables of a sign-off run's report, and its timing misses grouped by module |
