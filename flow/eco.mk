@@ -148,9 +148,10 @@ eco-route:
 	$(MAKE) --no-print-directory eco-mend
 
 # Mending of the ECO route's last markers (eco_mend.tcl): the nets that
-# they name are routed again with every other net held. The route's own
+# they name, and the held nets over the change's cells that the route left
+# held, are routed again with every other net held. The route's own
 # database and report are kept as 6_1_fill_unmended.odb and
-# 6_0_eco_route_drc.rpt; a route without markers is passed on as it is.
+# 6_0_eco_route_drc.rpt.
 ECO_MEND_ROUNDS     ?= 3
 ECO_MEND_ITERATIONS ?= 24
 ECO_ROUTE_REPORT    := $(ECO_WORK)/reports/asap7/dog_stripe/$(ECO_VARIANT)/6_0_eco_route_drc.rpt
@@ -159,13 +160,9 @@ eco-mend-stage:
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || (echo "eco-mend: no routed ECO database, make eco-route first"; exit 1)
 	@test -f $(ECO_ROUTE_REPORT) || (echo "eco-mend: no ECO route report $(ECO_ROUTE_REPORT)"; exit 1)
 	test -f $(ECO_RESULTS)/6_1_fill_unmended.odb || cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill_unmended.odb
-	if grep -q 'violation type:' $(ECO_ROUTE_REPORT); then \
-	  $(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_mend.tcl RUN_LOG_NAME_STEM=6_2_eco_mend_stage \
-	    ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) ECO_MEND_ITERATIONS=$(ECO_MEND_ITERATIONS) \
-	    ECO_MEND_REPORT=$(ECO_ROUTE_REPORT); \
-	else \
-	  echo "eco-mend: the ECO route left no marker"; cp $(ECO_RESULTS)/6_1_fill_unmended.odb $(ECO_RESULTS)/6_1_fill.odb; \
-	fi
+	$(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_mend.tcl RUN_LOG_NAME_STEM=6_2_eco_mend_stage \
+	  ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) ECO_MEND_ITERATIONS=$(ECO_MEND_ITERATIONS) \
+	  ECO_MEND_REPORT=$(ECO_ROUTE_REPORT)
 
 eco-mend: eco-mend-stage
 	$(MAKE) --no-print-directory eco-finish

@@ -147,9 +147,11 @@ Spine                                           SS (ps)  FF (ps)
 The SDC therefore takes d_ft at each sign-off corner from the views, and
 the flow takes the longest (plan section 10). On the clocked copy the
 west inputs then miss hold by 44.0 ps at SS and 7.4 ps at FF, which
-repair closes with 875 buffers at FF (3,423 with the flow's SS value). No
-layout has been built with these budgets yet, and flat timing has not
-been run again.
+repair closes with 875 buffers at FF (3,423 with the flow's SS value).
+Runs s15 and t13 were built with these budgets; flat timing of the two
+(``make flat-timing``, section 8) finds no negative slack on any
+crossing: hold +79.8 ps at SS and +23.5 ps at FF in func, +113.5 and
++29.4 ps in shift, against -65.1 ps in the first pass.
 
 4. Top timing
 =============
@@ -492,3 +494,48 @@ shows only at three or four lanes (words 256 to 258 written to the wrong
 macro in the unit bench at ``LANES`` = 4). It is equivalent at the
 configured lane count, so no test at ``LANES`` = 1 can kill it, and it
 stays listed as a survivor.
+
+8. Flat timing and the top's gate simulation (runs s15 and t13)
+================================================================
+
+Flat timing. The top SDC drops setup to the partitions' scan inputs
+outside shift with ``set_false_path -setup -to`` on their pins. At the
+top's sign-off those are pins of the partition macros; flat, they are
+hierarchical pins, which OpenSTA does not take as endpoints (warning
+1551, 112 pins), so the exception was lost and the flat session at SS in
+func timed the scan legs at the functional clock: -195.6 ps from the
+lockup latch of the top's scan leg 15 into ``u_stripe0``. Each such pin
+reaches only the scan input of its segment's first flop, through the
+partition's input buffer and hold cells, so ``flat_timing.tcl`` names
+the same paths with ``-through`` after reading the SDC, and a session
+now fails when the log shows warning 1551 on any other pin
+(``make flat-bad-input``: a top SDC with an exception to
+``u_stripe0/w_up_credit[0]`` fails as it must). ``make flat-timing`` on
+s15 with t13 (``runs/flat_timing_s15_t13.txt``):
+
+======= ====== ========== ========= ============== =============
+Corner  Mode   Setup (ps) Hold (ps) Crossing setup Crossing hold
+======= ====== ========== ========= ============== =============
+SS      func   +0.6       +13.1     +247.0         +79.8
+SS      shift  +4,335.8   +16.3     +4,335.8       +113.5
+FF      func   +212.1     +0.9      +535.0         +23.5
+FF      shift  +4,676.3   +0.9      +4,676.3       +29.4
+======= ====== ========== ========= ============== =============
+
+All four sessions pass. The worst setup (+0.6 ps) and FF hold (+0.9 ps)
+lie inside the partition, equal to its own sign-off's.
+
+Gate simulation of the top. The whole sign-off run on t13 failed its
+gatesim group in all 24 runs: the top's netlist is simulated with the
+partitions' RTL, whose registers the command draws at random (seed2,
+seed3) or sets to ones, and the resampler's capture check fired at time
+0, before any reset (``dog_resample: stored count changed during
+RESAMPLE``). Run t4 passed because the check was added after it. The
+four checks in the RTL (the two channel receivers' overflow, the
+stripe's release check and the resampler's capture check) now start at
+the first reset, by a register in an ``ifndef SYNTHESIS`` block with the check;
+yosys's read_slang defines ``SYNTHESIS`` (tried on a small module), so
+synthesis reads none of it (the flows were not run again on the
+change). ``signoff run --only design,gatesim`` on
+t13 with the change: 24 of 24 pass.
+

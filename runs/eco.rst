@@ -242,7 +242,7 @@ causes as far as they were read:
   named four cells resized in place, which the check counts as no change
   and refuses as unused names; ``signoff run --only frozen`` with the
   include and the patch's list failed on those four alone. The regenerated
-  list (109 names) has not yet been through the check.
+  list (112 names) passes it (``signoff run --only frozen``: 6 of 6).
 - lvs: 6 shorts, all beside the new flops of ``u_update`` between x = 87
   and 98 um and y = 55.6 and 56.8 um: for example a V2-V3 via of the
   changed net ``eco_u_update.factor_word_next[55]`` at (95.697, 56.043)

@@ -12,9 +12,11 @@
 # in the ECO or held, gives them new guides from the global router's
 # incremental mode, holds every other routed net as it is, and routes the
 # freed nets again. A round that leaves markers frees the nets that its
-# own markers name as well, up to ECO_MEND_ROUNDS rounds. It reads the
-# route's database as saved before the stage (6_1_fill_unmended.odb) and
-# writes 6_1_fill.odb, which the final stage takes.
+# own markers name as well, up to ECO_MEND_ROUNDS rounds. The first round
+# also frees the held nets over the change's cells that the route left
+# held. It reads the route's database as saved before the stage
+# (6_1_fill_unmended.odb) and writes 6_1_fill.odb, which the final stage
+# takes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -83,6 +85,31 @@ if {![file exists $report_in]} {
 set names [held_route::marker_nets $report_in]
 set markers_in [held_route::marker_count $report_in]
 utl::info FLW 1195 "$markers_in markers in $report_in name [llength $names] nets: $names"
+
+# Held nets whose M1 or M2 metal or V1 cuts lie over a new or resized
+# cell and that the route did not free (the route's rule, eco_route.tcl).
+# The router sees held wires and cell obstructions both as fixed and does
+# not check one against the other, so such a net can short a new cell's
+# inside without a marker: attempt 9 lost its 12 new registers from that
+# rule (their escaped names) and sign-off's LVS found 6 shorts there.
+set routed {}
+foreach list {6_0_eco_touched.txt 6_0_eco_crossing.txt} {
+  set path $::env(RESULTS_DIR)/$list
+  if {![file exists $path]} {
+    utl::error FLW 1189 "no $path: the route's list of the nets it routed"
+  }
+  set stream [open $path]
+  set routed [concat $routed [split [string trim [read $stream]] "\n"]]
+  close $stream
+}
+set cells [held_route::eco_cells $::env(RESULTS_DIR)/eco_cells.txt]
+set margin [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
+set over [held_route::crossing_nets $routed $cells $margin]
+set record [open $::env(RESULTS_DIR)/6_2_eco_mend_crossing.txt w]
+foreach name $over { puts $record $name }
+close $record
+utl::info FLW 1188 "[llength $over] held nets over [llength $cells] cells of the change were left held by the route: [lrange $over 0 9]"
+set names [lsort -unique [concat $names $over]]
 
 set freed {}
 set route_args {}

@@ -90,20 +90,8 @@ if {$held_mode} {
 # Taking in also the frozen cells on changed nets (1,920 nets) made the
 # router's first iteration outgrow 18 GB at a fifth of its windows at 3
 # threads (attempt 9's first run, ended by the kernel).
-proc eco_route_cells {} {
-  set cells {}
-  set stream [open $::env(RESULTS_DIR)/eco_cells.txt]
-  foreach line [split [read $stream] "\n"] {
-    if {[lindex $line 0] in {added resized}} {
-      set inst [$::block findInst [lindex $line 1]]
-      if {$inst ne "NULL"} { lappend cells $inst }
-    }
-  }
-  close $stream
-  return $cells
-}
 if {$held_mode && $::env(ECO_FREE_CROSSING) && $::env(ECO_ROUTE_ITERATIONS) >= 0} {
-  set cells [eco_route_cells]
+  set cells [held_route::eco_cells $::env(RESULTS_DIR)/eco_cells.txt]
   set margin [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
   set crossing [held_route::crossing_nets $eco_route_names $cells $margin]
   global_route -start_incremental

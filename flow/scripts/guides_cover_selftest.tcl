@@ -1,5 +1,6 @@
 # ============================================================================
-# guides_cover_selftest.tcl  held_route::guides_cover on a bad and a good input
+# guides_cover_selftest.tcl  held_route::guides_cover and held_route::eco_cells
+#                            on bad and good inputs
 # ============================================================================
 
 # The ECO route and its mending stop when a net's new guides miss one of
@@ -36,5 +37,25 @@ if {![held_route::guides_cover $net [list $first $second]]} {
   set failed 1
 } else {
   puts "guides_cover_selftest: guides over both inverters cover both pins, as they must"
+}
+
+# The ECO's record names new registers with escaped brackets; eco_cells
+# must find such a cell and must stop on a cell that the design lacks
+set cases $::env(PROJECT_ROOT)/tests/cases/guides_cover
+set found [held_route::eco_cells $cases/eco_cells_escaped.txt]
+if {[llength $found] != 1 || [[lindex $found 0] getName] ne {eco_reg\[3\]$_DFF_P_}} {
+  puts "guides_cover_selftest: FAIL: eco_cells found [llength $found] cells in eco_cells_escaped.txt, not the one listed"
+  set failed 1
+} else {
+  puts "guides_cover_selftest: eco_cells finds the cell with escaped brackets, as it must"
+}
+if {![catch {held_route::eco_cells $cases/eco_cells_missing.txt} message]} {
+  puts "guides_cover_selftest: FAIL: eco_cells passes a record that lists a cell the design lacks"
+  set failed 1
+} elseif {![string match *FLW-1199* $message]} {
+  puts "guides_cover_selftest: FAIL: eco_cells stops on the missing cell with another error: $message"
+  set failed 1
+} else {
+  puts "guides_cover_selftest: eco_cells stops on a cell that the design lacks, as it must"
 }
 exit $failed

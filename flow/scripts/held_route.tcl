@@ -328,6 +328,30 @@ proc held_route::guides_cover {net guides} {
   return 1
 }
 
+# The new and resized cells of the ECO's record (eco_cells.txt: kind,
+# name, masters). A name keeps its escapes, as the database has them
+# (eco_u_update.factor_word_q\[51\]$_DFF_P_), so the line is split on
+# blanks, not read as a Tcl list, which would drop the backslashes: run
+# s15's attempt 9 so lost its 12 new registers, the held nets over them
+# were not freed, and sign-off's LVS found 6 shorts there. A listed cell
+# that the database lacks stops the caller.
+proc held_route::eco_cells {path} {
+  set block [ord::get_db_block]
+  set cells {}
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*(added|resized)\s+(\S+)} $line -> kind name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      close $stream
+      utl::error FLW 1199 "held_route: $kind cell $name of $path is not in the database"
+    }
+    lappend cells $inst
+  }
+  close $stream
+  return $cells
+}
+
 # The routed nets, other than those named in changed, whose metal lies
 # over one of the given cells: a held wire on M1 or M2, or a V1 cut, over
 # a new or resized cell leaves its pins no access (attempt 8 on run s15:
