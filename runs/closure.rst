@@ -495,6 +495,24 @@ macro in the unit bench at ``LANES`` = 4). It is equivalent at the
 configured lane count, so no test at ``LANES`` = 1 can kill it, and it
 stays listed as a survivor.
 
+Top mutants 18 and 105. The top's mutants group passes and lists two
+survivors. Mutant 105 drops ``!have_q[k]`` from the normalizer's
+candidate condition (``dog_normalize.sv`` line 65), so a second sum on a
+queue whose sum is held would be taken. The loader sends no header
+until all four quotas have left, so no stripe sends its next sum while a
+round collects, and the top cannot show it. The unit bench
+``dog_normalize_tb.sv`` (64 rounds, 10 directed and 54 random, every
+quota checked against the formula of plan section NORMALIZE) lets a
+stripe send its next sum early, which the unit's ports allow, and fails
+on the mutant at cycle 144 (``make unit-fault-normalize-held-sum``).
+Mutant 18 keeps one clock gate of the west receiver's entry 4 in
+``u_stripe1`` shut during reset, so the entry's flops keep their
+power-up values. They are written only by a push to that entry, read
+only as the queue head, and the head reaches entry 4 only after a push
+to it since reset (``dog_exchange_rx.sv`` lines 79 to 121, read), and
+``dog_predict`` uses the head's data only while it is valid. No test
+was written for it; the command's own run of it passes the bench.
+
 8. Flat timing and the top's gate simulation (runs s15 and t13)
 ================================================================
 

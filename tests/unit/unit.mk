@@ -20,11 +20,12 @@ UNIT_MODELS   = $(sort $(wildcard tests/models/*.v))
 UNIT_DEPENDS  = $(UNIT_RTL) $(UNIT_MODELS) tests/unit/unit.mk
 
 .PHONY: unit-benches unit-benches-selftest unit-channel unit-ring unit-stripe \
-        unit-sort-counter unit-update unit-resample unit-scan-enable \
-        unit-fault-counter-forwarding unit-fault-scan-enable
+        unit-sort-counter unit-update unit-resample unit-normalize unit-scan-enable \
+        unit-fault-counter-forwarding unit-fault-scan-enable unit-fault-normalize-held-sum
 
 # The longest builds are listed first, so that make -j 2 ends them together
-unit-benches: unit-stripe unit-resample unit-sort-counter unit-ring unit-update unit-channel unit-scan-enable
+unit-benches: unit-stripe unit-resample unit-sort-counter unit-ring unit-update unit-channel unit-normalize \
+              unit-scan-enable
 	@echo "unit-benches: every run passed"
 
 # ----------------------------------------------------------------------------
@@ -61,6 +62,10 @@ $(UNIT_OUT)/build/channel/bench: tests/unit/dog_channel_tb.sv $(UNIT_DEPENDS)
 $(UNIT_OUT)/build/ring/bench: tests/unit/dog_ring_tb.sv $(UNIT_DEPENDS)
 	$(call unit_build,dog_ring_tb,,$(UNIT_RTL))
 
+# The normalization unit has no LANES parameter
+$(UNIT_OUT)/build/normalize/bench: tests/unit/dog_normalize_tb.sv $(UNIT_DEPENDS)
+	$(call unit_build,dog_normalize_tb,,$(UNIT_RTL))
+
 # The partition bench fixes LANES = 2 as a local parameter
 $(UNIT_OUT)/build/stripe/bench: tests/unit/dog_stripe_tb.sv $(UNIT_DEPENDS)
 	$(call unit_build,dog_stripe_tb,,$(UNIT_RTL))
@@ -93,6 +98,9 @@ unit-channel: $(UNIT_OUT)/build/channel/bench
 
 unit-ring: $(UNIT_OUT)/build/ring/bench
 	@$(UNIT_RUN) pass ring $(UNIT_LOGS)/ring.log $< $(UNIT_SIM)
+
+unit-normalize: $(UNIT_OUT)/build/normalize/bench
+	@$(UNIT_RUN) pass normalize $(UNIT_LOGS)/normalize.log $< $(UNIT_SIM)
 
 unit-stripe: $(UNIT_OUT)/build/stripe/bench
 	@$(UNIT_RUN) pass stripe $(UNIT_LOGS)/stripe.log $< $(UNIT_SIM)
@@ -143,7 +151,7 @@ unit-scan-enable:
 # Each fault is a patch applied to a copy of the RTL and the macro models.
 # The bench or proof must pass on the checkout and fail on the copy with
 # its own failure line.
-unit-benches-selftest: unit-fault-counter-forwarding unit-fault-scan-enable
+unit-benches-selftest: unit-fault-counter-forwarding unit-fault-scan-enable unit-fault-normalize-held-sum
 	@echo "unit-benches-selftest: every fault was found"
 
 $(UNIT_OUT)/faults/%/applied: tests/unit/faults/%.patch $(UNIT_DEPENDS)
@@ -162,6 +170,15 @@ $(UNIT_FORWARDING)/sort_counter_lanes1/bench: $(UNIT_FORWARDING)/applied tests/u
 unit-fault-counter-forwarding: unit-sort-counter $(UNIT_FORWARDING)/sort_counter_lanes1/bench
 	@$(UNIT_RUN) fail counter_forwarding_oldest_lost $(UNIT_FORWARDING)/run.log \
 	  $(UNIT_FORWARDING)/sort_counter_lanes1/bench $(UNIT_SIM)
+
+UNIT_HELD_SUM = $(UNIT_OUT)/faults/normalize_held_sum_replaced
+
+$(UNIT_HELD_SUM)/normalize/bench: $(UNIT_HELD_SUM)/applied tests/unit/dog_normalize_tb.sv
+	$(call unit_build,dog_normalize_tb,,$(addprefix $(UNIT_HELD_SUM)/,$(UNIT_RTL)))
+
+unit-fault-normalize-held-sum: unit-normalize $(UNIT_HELD_SUM)/normalize/bench
+	@$(UNIT_RUN) fail normalize_held_sum_replaced $(UNIT_HELD_SUM)/run.log \
+	  $(UNIT_HELD_SUM)/normalize/bench $(UNIT_SIM)
 
 UNIT_SCAN_FAULT = $(UNIT_OUT)/faults/scan_enable_with_test_mode
 

@@ -199,8 +199,14 @@ Weaknesses found and not yet answered:
 - The drc check ran the deck on the windows that the command draws, not
   on the whole die.
 - Three mutants of the earlier draws change no output under legal inputs
-  (a loader slot bit beyond 1,024 records, one FIFO entry's gate reset,
-  the normalizer's taken flag); they are not tested.
+  at the top (a loader slot bit beyond 1,024 records, one FIFO entry's
+  gate reset, the normalizer's taken flag), and the top's mutants group
+  still lists two of them as survivors (18 and 105). The normalizer's is
+  now killed by its unit bench (`tests/unit/dog_normalize_tb.sv`, a
+  stripe that sends its next sum while a round collects, which the
+  loader never lets happen at the top); the entry gate's reset (18) is
+  not tested, since the entry behind it is read only after a write that
+  follows reset (`runs/closure.rst`, section 7).
 - The tile leaver section is compared as a multiset, so its order is not
   checked, which the specification leaves free.
 - The SDCs set no clock-path slew limit, so the project measures no
