@@ -19,7 +19,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            NUM_CORES=$(ECO_CORES) \
            DONT_USE_CELLS="$(STRIPE_DONT_USE)"
 
-.PHONY: eco-designs eco-build eco-source eco-synth eco-layout eco-route eco-mend eco-mend-stage eco-finish eco-count eco-abstract eco-top \
+.PHONY: eco-designs eco-build eco-source eco-synth eco-layout eco-route eco-mend eco-mend-stage eco-post-route-stage eco-finish eco-count eco-abstract eco-top \
         eco-count-selftest eco-guides-selftest eco-handoff signoff-eco-stripe signoff-eco-top
 
 eco-build:
@@ -165,7 +165,28 @@ eco-mend-stage:
 	  ECO_MEND_REPORT=$(ECO_ROUTE_REPORT)
 
 eco-mend: eco-mend-stage
+	$(MAKE) --no-print-directory eco-post-route-stage
 	$(MAKE) --no-print-directory eco-finish
+
+# Timing of the routed ECO on extracted parasitics, one corner and mode a
+# session (post_route_repair.tcl, as the frozen partition's post-route
+# stage): setup by Vt swaps of the patch's own cells (eco_*) alone, which
+# keep every wire, then checks in both modes at SS and FF. The first ECO
+# sign-off run (attempt 9) read -22.5 ps at SS in func through two new
+# RVT gates.
+ECO_POST = $(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/post_route_repair.tcl \
+           PROJECT_SDC=$(CURDIR)/flow/sdc/dog_stripe.sdc POST_ROUTE_CELLS='eco_*'
+
+eco-post-route-stage:
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || (echo "eco-post-route: no routed ECO database"; exit 1)
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_4_post_route.odb
+	$(ECO_POST) CORNERS=slow SIGNOFF_MODE=func  POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=6_3_eco_post_slow_func
+	$(ECO_POST) CORNERS=slow SIGNOFF_MODE=shift POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=6_3_eco_post_slow_shift
+	$(ECO_POST) CORNERS=slow SIGNOFF_MODE=func  POST_ROUTE_ACTION=check  RUN_LOG_NAME_STEM=6_3_eco_post_check_slow_func
+	$(ECO_POST) CORNERS=slow SIGNOFF_MODE=shift POST_ROUTE_ACTION=check  RUN_LOG_NAME_STEM=6_3_eco_post_check_slow_shift
+	$(ECO_POST) CORNERS=fast SIGNOFF_MODE=func  POST_ROUTE_ACTION=check  RUN_LOG_NAME_STEM=6_3_eco_post_check_fast_func
+	$(ECO_POST) CORNERS=fast SIGNOFF_MODE=shift POST_ROUTE_ACTION=check  RUN_LOG_NAME_STEM=6_3_eco_post_check_fast_shift
+	cp $(ECO_RESULTS)/5_4_post_route.odb $(ECO_RESULTS)/6_1_fill.odb
 
 eco-finish:
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_fill.sdc

@@ -502,7 +502,7 @@ queue whose sum is held would be taken. The loader sends no header
 until all four quotas have left, so no stripe sends its next sum while a
 round collects, and the top cannot show it. The unit bench
 ``dog_normalize_tb.sv`` (64 rounds, 10 directed and 54 random, every
-quota checked against the formula of plan section NORMALIZE) lets a
+quota checked against the formula of plan section 3.7) lets a
 stripe send its next sum early, which the unit's ports allow, and fails
 on the mutant at cycle 144 (``make unit-fault-normalize-held-sum``).
 Mutant 18 keeps one clock gate of the west receiver's entry 4 in

@@ -191,6 +191,21 @@ if {$action eq "repair"} {
     if {[string match HB* [[$inst getMaster] getName]]} { lappend delay_cells [$inst getName] }
   }
   if {$delay_cells ne {}} { set_dont_touch [get_cells $delay_cells] }
+  # An ECO repairs only the cells of its patch (POST_ROUTE_CELLS, a name
+  # pattern such as eco_*): every other cell is held for this session.
+  # The flag is set in this session's database only; the swaps go to a
+  # fresh copy read from disk (apply_swaps).
+  if {[info exists ::env(POST_ROUTE_CELLS)] && $::env(POST_ROUTE_CELLS) ne ""} {
+    set free 0
+    foreach inst [$block getInsts] {
+      if {[string match $::env(POST_ROUTE_CELLS) [$inst getName]]} {
+        incr free
+      } else {
+        $inst setDoNotTouch 1
+      }
+    }
+    utl::info FLW 989 "$free cells match $::env(POST_ROUTE_CELLS) and may be swapped; the rest are held"
+  }
   foreach inst [$block getInsts] {
     set master_before([$inst getName]) [$inst getMaster]
   }
