@@ -66,7 +66,7 @@ The west pins stand on M4 tracks, one pin every five tracks (0.24 um) with
 six tracks between groups, and ``clk`` lies on the strip's centre line. The
 ring pins stand on M5 tracks near x = 12 um, also five tracks apart. The
 groups are listed below in their order along each edge, with the positions
-of the layout of run t4.
+of the layout of run t13 (the same as run t4's).
 
 ====== ================ ================================================= ===== =====================
 Edge   Group            Pins in order                                     Count Position (um)
@@ -174,7 +174,13 @@ L (ps), run s6 routed, SPEF    433.5      320.8      257.9
 d_ft (ps), run s6 routed       134.2      105.9      88.1
 L (ps), run s7 clocked         348.0      261.0      211.5
 d_ft (ps), run s7 clocked      136.1      106.2      88.1
+L (ps), run s13 routed         331.7      250.3      204.0
+d_ft (ps), run s13 routed      135.1      106.5      88.8
 ============================== ========== ========== ==========
+
+The partition of record, run s15, has run s13's spine. Its route ECOs
+after run s13 added one buffer at a clock leaf that drives SRAM clock
+pins (run s14), and its views were not written again.
 
 At the top, the tree of run t6 put the mean clock of the top's ``clk``
 registers at 644.3 ps (11,260 clock pins) and that of the ``ring_clk``

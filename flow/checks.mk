@@ -83,6 +83,9 @@ checks-selftest: eco-count-selftest
 	$(call expect_failure,latency_check,timeout $(CHECKS_TIME) $(PYTHON) scripts/latency_check.py \
 	  --top tests/cases/latency_extra_stage/dog_top.v --stripe tests/cases/latency_extra_stage/dog_stripe.v \
 	  --platform $(CHECKS_ORFS),^FAIL  top to u_stripe3  *7 cycles)
+	$(call expect_failure,latency_kept_register,timeout $(CHECKS_TIME) $(PYTHON) scripts/latency_check.py \
+	  --top tests/cases/latency_extra_stage/dog_top.v --stripe tests/cases/latency_kept_register/dog_stripe.v \
+	  --platform $(CHECKS_ORFS),^FAIL  dog_stripe kept module)
 	$(call expect_failure,layout_stripe,LAYOUT_LEVEL=dog_stripe LAYOUT_ODB=$(LAYOUT_CASE)/dog_stripe.def \
 	  LAYOUT_LEFS="$(LAYOUT_CASE_LEFS)" $(OPENROAD_CHECK),^FAIL  dog_stripe core utilization)
 	$(call expect_failure,layout_top,LAYOUT_LEVEL=dog_top LAYOUT_ODB=$(LAYOUT_CASE)/dog_top.def \

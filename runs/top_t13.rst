@@ -174,3 +174,32 @@ ps); the one at FF in shift was not run to its end.
 min at 4 cores): the routing group finds no violation; its one failing
 item was the pending row ``dog_top:routing``, which nothing failed
 under, and the row is removed (``runs/signoff_dog_top_t13_routing.log``).
+
+7. Sign-off
+===========
+
+A first whole ``signoff run signoff/dog_top.toml`` on this run (6
+cores) passed every group that it finished except gatesim and five items
+that only asked for pending rows to go (slack, electrical, clocks, lvs
+and, earlier, routing): nothing failed under them any more. Gatesim
+failed in all 24 runs at time 0, on the resampler's capture check in the
+partitions' RTL (``runs/closure.rst``, section 8); the check now starts
+at the first reset, and ``--only design,gatesim`` then passed 24 of 24.
+The run was stopped in its drc group, with 113 of 452 windows done
+(``runs/signoff_dog_top_t13_run1_stopped.log``), and the pending rows of
+the top were removed.
+
+The second whole run (9 cores, ``--record``) on the same database:
+
+=================== ========= ========= =========
+Setup WNS (ps)      SS        TT        FF
+=================== ========= ========= =========
+func                +7.9      +155.4    +211.3
+shift               +4,406.6  +4,585.8  +4,684.4
+=================== ========= ========= =========
+
+Hold WNS is +13.6 ps at SS, +13.5 ps at TT and +7.9 ps at FF, the same
+in both modes. The static drop with the assumed bump feed is 0.75% on
+VDD (5.27 mV) and 0.83% on VSS (5.81 mV); with the partition's own
+0.79% and 0.75% (run s15) the sums are 1.54% and 1.58% against 3%.
+Routing, LVS, electrical, clocks, gatesim, mutants, rtl and ir pass.

@@ -59,6 +59,7 @@ args = parser.parse_args()
 
 started = time.time()
 modules = {}
+kept = {}
 for level, path in (("dog_top", args.top), ("dog_stripe", args.stripe)):
     try:
         found = read_modules(path)
@@ -69,9 +70,14 @@ for level, path in (("dog_top", args.top), ("dog_stripe", args.stripe)):
         verdict(f"{level} netlist", False, f"{path} holds no module {level}")
         finish()
     modules[level] = found[level]
+    kept[level] = {name: module for name, module in found.items() if name != level}
 top, stripe = modules["dog_top"], modules["dog_stripe"]
 
-wanted = {cell for module in (top, stripe) for cell, _, _ in module.instances}
+# Synthesis keeps the prefix adders and the scale product as modules of
+# their own, one inside the other. Each must hold logic cells and kept
+# modules alone, since it is passed as logic.
+kept_modules = [module for level in kept.values() for module in level.values()]
+wanted = {cell for module in [top, stripe] + kept_modules for cell, _, _ in module.instances}
 libraries = sorted(glob.glob(os.path.join(args.platform, "lib/NLDM/*_SS_*.lib*")))
 libraries += sorted(glob.glob(os.path.join(args.platform, "lib/NLDM/fake*.lib")))
 if not libraries:
@@ -79,9 +85,22 @@ if not libraries:
     finish()
 cells = read_liberty(libraries, wanted)
 
+for level, found in kept.items():
+    for name, module in found.items():
+        stateful = sorted({cell for cell, _, _ in module.instances if cell not in found
+                           and (cell not in cells or cells[cell]["kind"] != "logic")})
+        if stateful:
+            verdict(f"{level} kept module", False, f"{name} holds {', '.join(stateful[:3])}, not logic alone")
+            finish()
+if any(kept.values()):
+    names = sorted(name.split("$")[0] for found in kept.values() for name in found)
+    counts = {name: names.count(name) for name in names}
+    print(f"INFO  {'kept modules':<34} " + ", ".join(f"{count} {name}" for name, count in counts.items())
+          + ", passed as logic")
+
 try:
-    stripe_graph = Graph(stripe, cells, {})
-    top_graph = Graph(top, cells, {"dog_stripe": stripe})
+    stripe_graph = Graph(stripe, cells, {}, kept["dog_stripe"])
+    top_graph = Graph(top, cells, {"dog_stripe": stripe}, kept["dog_top"])
 except NetlistError as error:
     verdict("netlist connectivity", False, str(error))
     finish()

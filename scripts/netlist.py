@@ -265,8 +265,9 @@ def read_modules(path):
 class Graph:
     """Bit-level drivers and loads of one flat module."""
 
-    def __init__(self, module, cells, blocks):
+    def __init__(self, module, cells, blocks, logic_blocks=None):
         self.module = module
+        logic_blocks = logic_blocks or {}
         self.parent = {}
         for left, right in module.aliases:
             self.join(left, right)
@@ -279,6 +280,9 @@ class Graph:
         for cell, name, pins in module.instances:
             if cell in blocks:
                 kind, directions, widths = "block", blocks[cell].direction, blocks[cell]
+            elif cell in logic_blocks:
+                # A kept combinational module passes every input to every output
+                kind, directions, widths = "logic", logic_blocks[cell].direction, logic_blocks[cell]
             elif cell in cells:
                 kind, directions, widths = cells[cell]["kind"], cells[cell]["pins"], None
             else:

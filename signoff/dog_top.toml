@@ -79,6 +79,7 @@ name = "dog_stripe"
 lef  = "build/flow_top/abstract/dog_stripe.lef"
 gds  = "build/flow/dog_stripe/results/asap7/dog_stripe/base/6_final.gds"
 lib  = { slow = "build/flow_top/abstract/dog_stripe_SS.lib", typical = "build/flow_top/abstract/dog_stripe_TT.lib", fast = "build/flow_top/abstract/dog_stripe_FF.lib" }
+report = "build/signoff/dog_stripe/report.json"
 
 # ----------------------------------------------------------------------------
 # Supply feed

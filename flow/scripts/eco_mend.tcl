@@ -88,10 +88,9 @@ utl::info FLW 1195 "$markers_in markers in $report_in name [llength $names] nets
 
 # Held nets whose M1 or M2 metal or V1 cuts lie over a new or resized
 # cell and that the route did not free (the route's rule, eco_route.tcl).
-# The router sees held wires and cell obstructions both as fixed and does
-# not check one against the other, so such a net can short a new cell's
-# inside without a marker: attempt 9 lost its 12 new registers from that
-# rule (their escaped names) and sign-off's LVS found 6 shorts there.
+# Such a net can short a new cell's inside without a router marker: attempt
+# 9 lost its 12 new registers from that rule (their escaped names), the
+# router reported nothing there, and sign-off's LVS found 6 shorts.
 set routed {}
 foreach list {6_0_eco_touched.txt 6_0_eco_crossing.txt} {
   set path $::env(RESULTS_DIR)/$list

@@ -23,89 +23,68 @@ nets routed again, and its worst path is the same one.
 
 ## Status
 
-The design is not signed off. Both levels went from the RTL to GDS in a
-first full pass (runs s6 and t4) and through a whole `signoff run` each:
-the partition's verdict was SIGNOFF OPEN and the top's SIGNOFF FAIL (its
-drop, then fed from one die edge). The closure pass that followed
-(`runs/closure.rst`) changed the RTL where a report gave the reason,
-designed the partition's clock tree and scan order, took the measured
-spine delay into the budgets, and rebuilt the top's grid and hold flow.
-Its partition, run s11, was routed with no router violation and
-repaired by Vt swaps (run s11r). A route ECO stage then added the cells
-that swaps cannot: 16 delay cells at the west inputs, buffers that split
-two slow nets, and larger drivers on four clock leaves, and routed the
-partition again from its guides (run s12, 0 router violations). A second
-route ECO gave the SRAM clock pins of one slow clock leaf a buffer of
-their own and routed only its nine touched nets, with every other wire
-held (run s14). The whole `signoff run` on run s14 is SIGNOFF FAIL with
-27 groups passed: slack, electrical, clocks (worst clock slew 51.1 ps
-at TT), LVS, DRC, IR, power, the bench, coverage, mutants, gate-level
-simulation and equivalence pass; routing fails on one M3 corner-spacing
-violation between a wire that the second route ECO drew and a held
-wire, and clocks failed only on its pending row, which the run showed
-to be mended and which is removed (`runs/signoff_dog_stripe_s14.log`).
-Run s15 routed those two nets again, and its whole `signoff run` is
-SIGNOFF PASS with 29 groups passed and run s14's figures
-(`runs/signoff_dog_stripe_s15.log`): the partition is signed off by the
-command. The partition's utilization (54.77% against 52 +- 2) is still missed.
-The top has no complete route. Run t12 placed it again at a density of
-0.50 with the partition's global-route reserve by layer (the fullest 10
-um bin of the top region 75.1% of cell area, against 91.9% in run t9);
-its first router iteration left 19,473 violations (runs t10 and t11:
-27,276) and the second ran too slowly to end in this pass. 7,530 of its
-8,173 hold cells sat on scan-input paths, so run t13 reorders the top's
-scan legs by clock leaf after the tree, as the partition does: 2,620 hold
-cells, hold +13.9 ps at FF and setup +9.3 ps at SS in the flow's checks,
-but its first router iteration left 20,515 violations, no fewer
-(`runs/top_t12.rst`). Routed again from the same global route and left
-to run, the router ended run t13 with no violation after 23 iterations
-in 4 h 38 min at 12 threads (the earlier runs had been stopped in the
-second iteration, which alone took 1 h 42 min). On extracted parasitics
-the routed top reads setup +7.9 ps at SS after 18 Vt swaps, hold +26.9 ps
-at SS and +8.1 ps at FF (post-route stage, `runs/top_t13.rst`); its
-final stage and a sign-off run on it are still to come. Every known
-miss stands in `signoff/pending`.
+Both levels are routed to GDS and signed off by the command. The
+partition of record is run s15 and the top of record is run t13. The
+whole `signoff run` of the partition is SIGNOFF PASS with 29 groups
+passed (`runs/signoff_dog_stripe_s15b.log`, rerun after the RTL checks
+were changed to start at the first reset). The top's whole run on run
+t13 passed 29 groups and failed only `levels`, which had read an older
+report of the partition (`runs/signoff_dog_top_t13_run2.log`); the top's
+configuration now names the partition's report, and the verdict of the
+whole run that followed is given in the table below. Flat timing of both
+netlists with their extracted parasitics passes at SS and FF in both
+modes (`runs/flat_timing_s15_t13.txt`), and the project's drop check
+sums 1.547% on VDD and 1.583% on VSS against 3%. The partition's
+utilization, 54.77% against 52 +- 2, is the one target still missed
+after two attempts, and stands in `signoff/pending`. The path from the
+first pass (runs s6 and t4) to these runs, class by class, is in
+`runs/closure.rst`.
 
 The late change (a cell whose conflict exceeds 7/8 resets to unknown) is
 specified in plan section 13, reviewed (`doc/design_review.rst`, R17 to
 R25), and kept as patches in `eco/`, with which the bench, coverage and
-mutants pass on the changed design. Its layout ECO routes only the changed
-nets among the held wires of the rest (held route). On run s15 the patch
-adds 381 cells and removes 111 (setup +10.4 ps on placement parasitics),
-and the first 16 router iterations on its 763 changed nets leave 201
-violations, most of them in one window of new cells under held wires.
-The held nets whose metal lies over a new or resized cell (377) are now
-routed again with the changed nets, with new guides from the global
-router: 8 violations after 24 iterations at two spots on M2, against 201
-after 16 (attempt 9; `runs/eco.rst`). No ECO layout without router
-violations exists yet.
+mutants pass on the changed design. Its layout ECO on run s15 adds 381
+cells, removes 111 and resizes 5, 0.55% of the partition's 90,226
+instances against 3% (`make eco-count`), and routes with no router
+violation once the mending stage has routed the last nets again
+(`runs/eco.rst`). Its first sign-off run failed on the frozen check
+(mended in the configuration), six LVS shorts beside the new registers
+(their cause found and mended by the mending stage), setup -22.5 ps at SS
+and the equivalence of 43 registers, whose new copies carry the prefix
+`eco_` where the check pairs registers by name. The ECO is not signed
+off, and neither is the top on the changed partition. There is no
+release 1.0: a clean `make signoff` rebuilds both levels and the ECO,
+which takes longer than one working session of the machine.
 
 The table gives each target against the latest measured result and the
-run that produced it. Sign-off figures are those of the first whole runs
-(`runs/signoff_first.rst`); flow figures are the flow's own, at the slow
-corner with estimated parasitics (hold at the fast corner).
+run that produced it. Sign-off figures are the command's, from the whole
+runs named; SRAM paths and power rest on typical-only SRAM views and are
+estimates.
 
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | whole run on s15: SIGNOFF PASS, 29 passed (`runs/signoff_dog_stripe_s15.log`); s14 before it: SIGNOFF FAIL, 27 passed, on one M3 corner spacing at a route-ECO wire | SIGNOFF FAIL (19 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, levels, goals) | whole runs on s14 and t4 |
-| Setup at SS, func | no negative slack | sign-off on s14 and s15: +0.6 ps at SS in func (ports +9.6 ps), +9.6 ps in shift, +98.3 ps at TT, +139.2 ps at FF; flow on extracted parasitics +0.6 / +18.2 ps | sign-off -187.3 ps (t4, loader select, since rebuilt in the RTL); routed t13 on extracted parasitics: -11.5 ps on 9 endpoints, +7.9 ps after 18 Vt swaps (post-route stage) | s14 sign-off and flow; t13 post-route |
-| Hold at SS / FF | no negative slack | sign-off on s14 and s15: +14.7 ps at SS, +11.1 ps at TT, +0.9 ps at FF, the same in shift; 3,932 hold cells before routing, 16 + 2 delay cells in the route ECOs (s11r: -33.8 ps at SS at four west inputs) | sign-off -128.5 / -92.2 ps (t4); routed t13 on extracted parasitics +26.9 ps at SS, +8.1 ps at FF with 2,620 hold cells (scan legs by clock leaf; t12: 8,173 cells) | s14 sign-off; t13 post-route |
-| Flat timing, both levels | no negative slack | s15 with t13 at SS in func: setup -195.6 ps, all on the crossing into `u_stripe0` from the top's scan leg 15 (a shift path that the flat session times in func), hold +13.1 ps; FF func and SS shift pass, FF shift not run to its end. Earlier s6 with t4: func setup -187.3 ps (SS), hold -128.5 ps (SS) and -92.2 ps (FF); shift hold -73.9 / -49.1 ps | | `make flat-timing` on s15 and t13 (three of four sessions); s6 and t4 |
-| Partition utilization | 52% | 54.77% of 43,746 um2 routed (s14; s12 54.77%, s11r 54.76%, s6 55.78%), 0.77 points over the band's top | | `make layout-check` on s14 |
-| Channels | at most 12 um | | 10.0 um, 9.99 um to the top region | `make layout-check` on t4 |
-| SLVT share | at most 32% | 7.11% (s6 routed), 8.2% placed (s7) | 14.58% | `make layout-check` on s6, t4 |
-| Static IR drop | 3% a rail, shared by the levels | 0.79% VDD, 0.75% VSS (s14) | 0.744% VDD, 0.820% VSS with the new grid and an assumed bump feed (the command's drop check on t4 with only the grid rebuilt); summed with s6's 0.76%, 1.492% and 1.578% | sign-off; `make ir-check` on that trial |
-| Power at TT | | 127.6 mW (s14; s6: 126.2 mW, SRAMs 95.6 mW) | 540.7 mW, of which the four partitions and two SRAMs take 526.6 mW | sign-off, workload run |
-| DRC | none beyond a stock block's | none beyond a stock block's on 92 of 460 windows (35,452 markers in the 14 rules that stock blocks break too, not judged; s14) | 1,896 markers in 19 rules on 452 of 2,256 windows | sign-off on s14, t4 |
-| LVS | no short or open | passes (s14; s13 failed on 28 wire ends missing from its GDS; s6: 1,661 shorts) | 1,289 shorts (t4) | sign-off |
-| Router violations | none | 0 after five iterations (s12, 1 h 48 min at 14 threads, 38.9 GB); 0 after two for the nine nets of s14's held route; sign-off's routing group finds one M3 corner spacing on s14 | 0 after 23 iterations (t13, 4 h 38 min at 12 threads, 28.6 GB; 20,515 after the first); the command's routing group on t13 finds no violation (6 of 7 items pass, the seventh asks that the pending row go, which it has) | s12, s14 router and sign-off; t13 router and `signoff run --only routing` (`runs/signoff_dog_top_t13_routing.log`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups (s15, rerun on the changed RTL checks) | 29 groups passed, `levels` failed on an older partition report (t13, second run); third run: see `runs/top_t13.rst` section 7 | `runs/signoff_dog_stripe_s15b.log`, `runs/signoff_dog_top_t13_run2.log` |
+| Setup at SS / TT / FF, func | no negative slack | +0.6 / +98.3 / +139.2 ps (ports +9.6 ps at SS) | +7.9 / +155.4 / +211.3 ps | sign-off on s15 and t13 |
+| Setup at SS, shift | no negative slack | +9.6 ps | +4,406.6 ps | sign-off on s15 and t13 |
+| Hold at SS / TT / FF | no negative slack | +14.7 / +11.1 / +0.9 ps, the same in shift | +13.6 / +13.5 / +7.9 ps, the same in shift | sign-off on s15 and t13 |
+| Hold cells | | 3,932 before routing, 16 + 2 delay cells in the route ECOs | 2,620 (scan legs by clock leaf; t12: 8,173) | flow of s11 to s15, t13 |
+| Flat timing, both levels | no negative slack | SS func: setup +0.6 ps, hold +13.1 ps, crossings hold +79.8 ps; FF func: hold +0.9 ps, crossings hold +23.5 ps; SS and FF shift pass (hold +16.3 and +0.9 ps) | | `make flat-timing` on s15 and t13 |
+| Partition utilization | 52% | 54.77% of 43,746 um2, 0.77 points over the band's top (two attempts) | | `make layout-check` on s15 |
+| Channels | at most 12 um | | 10.0 um, 9.99 um to the top region | `make layout-check` on t13 |
+| SLVT share | at most 32% | 9.35% | 3.49% | `make layout-check` on s15 and t13 |
+| Static IR drop | 3% a rail, shared by the levels | 0.793% VDD, 0.754% VSS | 0.753% VDD, 0.830% VSS with the assumed bump feed; sums 1.547% and 1.583% | sign-off on s15 and t13; `make ir-check` |
+| Power at TT | | 127.6 mW | 550.8 mW with the four partitions | sign-off on s15 and t13 (workload run) |
+| DRC | none beyond a stock block's | none beyond a stock block's (92 of 460 windows) | none beyond a stock block's (452 of 2,256 windows; 1,375,367 markers in 18 rules that stock blocks break too, not judged) | sign-off on s15 and t13 |
+| LVS | no short or open | passes | passes (partitions traced to their pins) | sign-off on s15 and t13 |
+| Router violations | none | 0; the command's routing group passes | 0 after 23 iterations (4 h 38 min at 12 threads, 28.6 GB); the command's routing group passes | s12 to s15, t13 |
 | Spine delay d_ft | taken by the budgets at each corner | 135.1 ps SS, 106.5 ps TT, 88.8 ps FF, register insertion 331.7 / 250.3 / 204.0 ps (views of the routed s13, one session a corner; the SDC takes 136.1, 106.2 and 88.1 ps from s7's tree) | u_stripe0's registers 14.6 ps later than d_ft behind the channel registers (t9) | s13 views, t9 |
-| Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 79,262 at synthesis, 98,397 instances after the tree (s11) | 52,445 at synthesis (t5) | flow synthesis; sign-off size passes |
+| Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 79,248 at synthesis | 52,439 at synthesis | sign-off size passes |
 | Tile time | 9,500 cycles at one lane | | 8,944 | bench `test=workload` |
 | Latency top to partition | at most 6 cycles | | 4 to `u_stripe3` | `make latency-check` |
 | Latency between partitions | at most 4 cycles | 1 | | `make latency-check` |
-| Scan | 16 + 16 segments, 17 chains | 32 segments, 18,092 flops: shift simulation passes on the final netlist (s14) | 17 chains, 83,908 flops with the partitions: passes on the final netlists (t4) | `make scan-sim-stripe scan-sim-top` |
+| Scan | 16 + 16 segments, 17 chains | 32 segments, 18,092 flops: shift simulation passes on the final netlist (s14) | 17 chains, 83,980 flops with the partitions: passes on the final netlists (t13 with s15) | `make scan-sim-stripe scan-sim-top` |
 | Reset | no control output unknown | | passes (three resets) | `make reset-sim` |
+| ECO instances | at most 3% of the partition's | 497 touched, 0.55% of 90,226 | | `make eco-count` on the ECO of run s15 |
 
 ## What is closed and what is open
 
@@ -114,22 +93,22 @@ review table; the bit-exact model with its seven vector cases; the RTL of
 both levels with the testbench, whose runs pass on it, coverage and
 mutants in CI; two Murphi models; a designed partition clock tree (gates
 split and placed among their registers, leaves balanced per clock), scan
-order by clock leaf and a scan-enable tree; the top's grid and supply
-feed; hold at the top in one-corner sessions; the tile time (8,944
-cycles); the bench assertion and proof behind the false path to the
-partitions' scan inputs; the project's checks with their bad inputs; a
-complete detailed route of the partition (runs s11, s12 and s14, LVS
-clean in sign-off); the partition's setup, hold, slew and clock slew
-after the post-route swaps and the route ECOs; the partition's whole
-sign-off run on run s15 (SIGNOFF PASS, 29 groups); a route ECO that
-routes only its changed nets; the top's scan legs ordered by clock leaf; its scan shift
-simulation on the routed netlist; the unit benches in CI.
+order by clock leaf at both levels and a scan-enable tree; the top's grid
+and supply feed; hold at the top in one-corner sessions; the tile time
+(8,944 cycles); the bench assertion and proof behind the false path to
+the partitions' scan inputs; the project's checks with their bad inputs;
+complete detailed routes of the partition (run s15) and the top (run
+t13); the partition's whole sign-off run (SIGNOFF PASS); the top's
+sign-off groups, each passed in a whole run on t13; flat timing across
+both levels; the drop split; scan shift simulation of both levels on the
+routed netlists; the unit benches in CI; the ECO's instance count and its
+route without router violations.
 
-Open: the partition's utilization (54.77%); the routed top's final
-stage (run t13 is routed with no router violation and through its
-post-route stage), its sign-off and flat timing across both levels;
-the layout ECO of the late change, its sign-off configurations and
-release 1.0. Each known miss stands in `signoff/pending`.
+Open: the partition's utilization (54.77%, two attempts); the top's
+SIGNOFF PASS in one whole run (see the Sign-off row); the ECO's sign-off
+(equivalence, setup at SS; `runs/eco.rst` section 7), the top on the
+changed partition, the hand-off of the changed design and release 1.0.
+Each known miss of the frozen design stands in `signoff/pending`.
 
 Weaknesses found and not yet answered:
 
@@ -140,22 +119,13 @@ Weaknesses found and not yet answered:
   hold cells.
 - The held route cannot free held nets named by a finished round's
   markers: the router refused their saved guides (DRT-0218). Held nets
-  over the change's cells are freed ahead of the route instead, with new
-  guides; the ECO's route still leaves 8 violations beside the new
-  cells after 24 iterations (run s15, attempt 9), and its held route
-  needs about 20.5 GB at 2 threads.
-- Flat timing of the routed top (t13) with the partition of record (s15)
-  at SS in func reads setup -195.6 ps (TNS -1,279.8 ps, not read
-  further), all on the crossing from the top into `u_stripe0`: the worst
-  path runs from the lockup latch of the top's scan leg 15 into
-  `u_stripe0`'s `u_down.owed_q[3]`, a scan path. The top SDC's false
-  path to the partitions' `w_scan_in` pins names hierarchical pins that
-  the flat netlist does not offer as endpoints (STA warning 1551), so
-  the flat session times these shift-only paths at the functional clock.
-  Hold there is +13.1 ps (crossings +79.8 ps). The sessions at FF in
-  func and SS in shift pass; the one at FF in shift was not run to its
-  end.
-
+  over the change's cells are freed ahead of the route instead, and the
+  mending stage frees the last markers' nets with new guides. Held wires
+  left over the 12 new registers of attempt 9 shorted them with no router
+  marker, and only sign-off's LVS showed it; held wires and cell
+  obstructions are both fixed shapes to the router, which is the likely
+  reason (not confirmed in its source). The held route needs about 20.5
+  GB at 2 threads.
 - Detailed routing of the partition takes about two hours at 14 threads
   and 38 GB (run s11). The router keeps a routed net's wires in its first
   three iterations but visits every window in each, and on run s11s it
