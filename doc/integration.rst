@@ -240,20 +240,20 @@ Analysis points each pad's M8 and M9 crossings of its net, 417 VDD and
                 configuration
 =============== ==========================================================
 
-The strip draws 540.7 mW at TT in the sign-off run of run t4, which is
-772 mA a rail, and each partition draws 180 mA.
+The strip draws 550.8 mW at TT in the sign-off run of run t13, which is
+787 mA a rail, and each partition draws 182 mA (127.6 mW, run s15).
 The specification allows 3% of static drop a rail, divided as 1% for the
 partition and 2% for the top. The drops with this feed are listed below.
-The top's figures come from the sign-off command's drop check on a copy of
-the routed top of run t4 in which only the grid was rebuilt, and the
-partition's from its own grid with ideal supplies at its M6 pins.
+The top's figures come from the sign-off command's drop check on the
+routed top of run t13, and the partition's from its own grid with ideal
+supplies at its M6 pins (run s15). ``make ir-check`` sums them.
 
 =========================== ======= =======
 Level                       VDD (%) VSS (%)
 =========================== ======= =======
-Top, with the bumps above   0.744   0.820
-Partition                   0.748   0.757
-Sum                         1.492   1.578
+Top, with the bumps above   0.753   0.830
+Partition                   0.793   0.754
+Sum                         1.547   1.583
 =========================== ======= =======
 
 7. Scan and test
@@ -283,8 +283,8 @@ latch (DLLx1) that is transparent then. The scan flop (SDFH) has only an
 inverted output, so each stage inverts the shifted bit. In shift the scan
 ports keep the stream budgets, 375 ps on inputs and 420 ps on outputs
 against the mean register clock. The shift simulation of the final
-netlists of runs s6 and t4 passed through all 17 chains (83,908 flops with
-the partitions).
+netlists of runs s15 and t13 passed through all 17 chains (83,980 flops
+with the partitions).
 
 In the functional mode ``scan_en`` and ``test_mode`` must be 0. Both ports
 are static in each mode, and each partition passes them east through
@@ -358,21 +358,25 @@ a verdict stops the hand-off.
 10. Status of the figures
 =========================
 
-No layout of either level has been signed off. Flat timing has run only
-on the routed layouts of runs s6 and t4, and failed as listed below.
+The partition of run s15 is signed off by the sign-off command (SIGNOFF
+PASS, 29 groups). The top of run t13 passed every group of its second
+whole run but ``levels``, which had read an older report of the
+partition; the run that followed is recorded with the top's run. Flat
+timing of the two routed netlists with their extracted parasitics
+passes in every session.
 
 ====== ====== ============ ============ ========================
 Corner Mode   Setup (ps)   Hold (ps)    Hold between levels (ps)
 ====== ====== ============ ============ ========================
-SS     func   -187.3       -128.5       -65.1
-SS     shift  4,353.8      -73.9        -58.2
-FF     func   116.2        -92.2        -64.7
-FF     shift  4,668.5      -49.1        -49.1
+SS     func   +0.6         +13.1        +79.8
+SS     shift  +4,335.8     +16.3        +113.5
+FF     func   +212.1       +0.9         +23.5
+FF     shift  +4,676.3     +0.9         +29.4
 ====== ====== ============ ============ ========================
 
 The SRAM models (fakeram_256x64, fakeram_256x128, fakeregfile_128x64 and
 fakeram7_256x256) have a typical view only, which serves every corner with
 a derate of 10% in each direction. Every figure on a path that starts or
 ends at an SRAM is therefore an estimate, and so are the power figures
-(126.2 mW a partition, of which the SRAMs take 95.6 mW, and 540.7 mW for
-the strip) and the drops of section 6, which follow from that power.
+(127.6 mW a partition and 550.8 mW for the strip) and the drops of
+section 6, which follow from that power.

@@ -269,3 +269,47 @@ Each of these needs a new ECO layout (register names, the held route
 from a DEF, faster cells on the new paths), about three hours of route
 at two threads; none was started in this pass, so the ECO is not signed
 off and the top has not been signed off on the changed views.
+
+8. Shorts at the new registers, and the ECO's own timing stage
+==============================================================
+
+The six LVS shorts lay at the 12 new registers (``eco_u_update.factor_word_q``
+and ``record_word_q`` bits). The route's list of new cells read each line
+of ``eco_cells.txt`` as a Tcl list, which drops the backslashes of an
+escaped name (``eco_u_update.factor_word_q\[51\]$_DFF_P_``), so
+``findInst`` found none of the 12 and they were silently left out of the
+rule that frees held nets over new cells. Held wires stayed over the
+registers, the router reported nothing there, and the GDS shorted them.
+``held_route::eco_cells`` now splits each line on blanks and stops on a
+listed cell that the database lacks (FLW-1199), and ``make
+eco-guides-selftest`` checks both on a small case. The mending stage
+also frees, in its first round, every held net over a new or resized cell
+that the route left held.
+
+On attempt 9's database that rule found 42 such nets. With the three
+marker nets, round 1 routed 45 nets among the held rest in 25 min at 4
+threads (peak 10.4 GB): 39 violations after the first iteration, 0 after
+the 17th. The first start of this stage was ended by the kernel for
+memory beside two sign-off runs.
+
+A timing stage then follows the mending (``make
+eco-post-route-stage``): the partition's post-route sessions on extracted
+parasitics, with Vt swaps restricted to the patch's own cells
+(``POST_ROUTE_CELLS = eco_*``, 381 cells):
+
+========================= ============ =============== =========
+Session                   Setup (ps)   Endpoints below Hold (ps)
+========================= ============ =============== =========
+SS func, before           -22.5        20              +21.9
+SS func, after 11 swaps   -14.7        10              +21.9
+SS shift                  +18.2        0               +21.9
+FF func and shift         +132.5       0               +0.4
+========================= ============ =============== =========
+
+The ten endpoints left lie behind frozen cells on the same paths (the
+worst ends at the enable of the update pipeline's clock gate
+``u_update.u_pipeline_gate.u_icg_region23``), which the stage may not
+swap. ``make eco-finish`` and ``make eco-count`` then gave the same 497
+touched instances (0.55%), since only new cells changed flavour.
+``signoff run signoff/dog_stripe_eco.toml --only frozen,lvs,routing,slack``
+on the result: frozen passes (6 of 6) and LVS passes (7 of 7).

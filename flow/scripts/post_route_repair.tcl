@@ -204,7 +204,7 @@ if {$action eq "repair"} {
         $inst setDoNotTouch 1
       }
     }
-    utl::info FLW 989 "$free cells match $::env(POST_ROUTE_CELLS) and may be swapped; the rest are held"
+    utl::info FLW 988 "$free cells match $::env(POST_ROUTE_CELLS) and may be swapped; the rest are held"
   }
   foreach inst [$block getInsts] {
     set master_before([$inst getName]) [$inst getMaster]

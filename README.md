@@ -48,10 +48,11 @@ cells, removes 111 and resizes 5, 0.55% of the partition's 90,226
 instances against 3% (`make eco-count`), and routes with no router
 violation once the mending stage has routed the last nets again
 (`runs/eco.rst`). Its first sign-off run failed on the frozen check
-(mended in the configuration), six LVS shorts beside the new registers
-(their cause found and mended by the mending stage), setup -22.5 ps at SS
-and the equivalence of 43 registers, whose new copies carry the prefix
-`eco_` where the check pairs registers by name. The ECO is not signed
+(mended in the configuration; it passes now), six LVS shorts at the 12
+new registers, which the route had failed to hold clear of old wires
+(mended; LVS passes now), setup -22.5 ps at SS (-14.7 ps after Vt swaps
+of the new cells) and the equivalence of 43 registers, whose new copies
+carry the prefix `eco_` where the check pairs registers by name. The ECO is not signed
 off, and neither is the top on the changed partition. There is no
 release 1.0: a clean `make signoff` rebuilds both levels and the ECO,
 which takes longer than one working session of the machine.
