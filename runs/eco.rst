@@ -312,4 +312,18 @@ worst ends at the enable of the update pipeline's clock gate
 swap. ``make eco-finish`` and ``make eco-count`` then gave the same 497
 touched instances (0.55%), since only new cells changed flavour.
 ``signoff run signoff/dog_stripe_eco.toml --only frozen,lvs,routing,slack``
-on the result: frozen passes (6 of 6) and LVS passes (7 of 7).
+on the result (``runs/signoff_dog_stripe_eco_a9_mend_check.log``): frozen
+passes (6 of 6) and LVS passes (7 of 7); slack fails at -14.7 ps as the
+stage read it; routing fails on 191 corner spacings (M2 38, M3 148, M4
+5), each between a net routed in the ECO and a held one, for example
+``_001745_`` and ``eco__025532_`` on M3 at (61.983, 84.570) um. The
+router reported none of them, as it had reported none of run s14's one
+sign-off routing violation, a corner spacing of the same kind at a held
+wire (``runs/stripe_s13_s14.rst``). Run s15 cleared
+that one by routing its two nets again as ordinary nets; for the ECO the
+nets of these markers are to be freed the same way in the mending stage,
+which has not been run yet.
+
+So the ECO database of attempt 9 is still not signed off: equivalence
+(register names), setup at SS (-14.7 ps) and 191 corner spacings stand
+against it.

@@ -52,7 +52,9 @@ violation once the mending stage has routed the last nets again
 new registers, which the route had failed to hold clear of old wires
 (mended; LVS passes now), setup -22.5 ps at SS (-14.7 ps after Vt swaps
 of the new cells) and the equivalence of 43 registers, whose new copies
-carry the prefix `eco_` where the check pairs registers by name. The ECO is not signed
+carry the prefix `eco_` where the check pairs registers by name. The
+mended database also shows 191 corner spacings between rerouted and held
+wires in sign-off's routing group, which the router did not report. The ECO is not signed
 off, and neither is the top on the changed partition. There is no
 release 1.0: a clean `make signoff` rebuilds both levels and the ECO,
 which takes longer than one working session of the machine.
