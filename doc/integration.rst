@@ -358,12 +358,10 @@ a verdict stops the hand-off.
 10. Status of the figures
 =========================
 
-The partition of run s15 is signed off by the sign-off command (SIGNOFF
-PASS, 29 groups). The top of run t13 passed every group of its second
-whole run but ``levels``, which had read an older report of the
-partition; the run that followed is recorded with the top's run. Flat
-timing of the two routed netlists with their extracted parasitics
-passes in every session.
+The partition of run s15 and the top of run t13 are signed off by the
+sign-off command (SIGNOFF PASS, 29 and 30 groups). Flat timing of the two
+routed netlists with their extracted parasitics passes in every session.
+The changed design of the late change is not signed off.
 
 ====== ====== ============ ============ ========================
 Corner Mode   Setup (ps)   Hold (ps)    Hold between levels (ps)

@@ -12,17 +12,17 @@ dog_stripe,setup_slack_ns,0.000603
 dog_stripe,synth_cells,79248
 dog_stripe,timed_endpoints,77542
 dog_stripe,wire_length_um,782257
-dog_top,bench_tile_cycles,9572
-dog_top,cell_area_um2,8788.74
+dog_top,bench_tile_cycles,8944
+dog_top,cell_area_um2,9167.6
 dog_top,core_area_um2,213088
 dog_top,die_area_um2,215110
-dog_top,excepted_endpoints,644
-dog_top,exceptions,12
-dog_top,hold_slack_ns,-0.12848
+dog_top,excepted_endpoints,756
+dog_top,exceptions,14
+dog_top,hold_slack_ns,0.007897
 dog_top,max_delays_ns,10.9375
 dog_top,period_ns,0.9375
-dog_top,power_mw,540.663
-dog_top,setup_slack_ns,-0.187322
-dog_top,synth_cells,55850
-dog_top,timed_endpoints,54990
-dog_top,wire_length_um,551572
+dog_top,power_mw,550.776
+dog_top,setup_slack_ns,0.007865
+dog_top,synth_cells,52439
+dog_top,timed_endpoints,56330
+dog_top,wire_length_um,547262

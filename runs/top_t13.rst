@@ -189,7 +189,7 @@ The run was stopped in its drc group, with 113 of 452 windows done
 (``runs/signoff_dog_top_t13_run1_stopped.log``), and the pending rows of
 the top were removed.
 
-The second whole run (9 cores, ``--record``) on the same database:
+The second whole run (9 cores, ``--record``) on the same database read:
 
 =================== ========= ========= =========
 Setup WNS (ps)      SS        TT        FF
@@ -202,4 +202,18 @@ Hold WNS is +13.6 ps at SS, +13.5 ps at TT and +7.9 ps at FF, the same
 in both modes. The static drop with the assumed bump feed is 0.75% on
 VDD (5.27 mV) and 0.83% on VSS (5.81 mV); with the partition's own
 0.79% and 0.75% (run s15) the sums are 1.54% and 1.58% against 3%.
-Routing, LVS, electrical, clocks, gatesim, mutants, rtl and ir pass.
+Routing, LVS, electrical, clocks, gatesim, mutants, rtl and ir pass, and
+drc finds nothing beyond a stock block's on 452 of the die's 2,256
+windows (1,375,367 markers in 18 rules that stock blocks break too, not
+judged). The run failed only ``levels``: it read the report of an
+earlier run of the partition (``build/signoff/dog_stripe_s15``), written
+before the RTL checks changed, and refused it as out of date
+(``runs/signoff_dog_top_t13_run2.log``). The partition's rerun on the
+changed RTL is SIGNOFF PASS (``runs/signoff_dog_stripe_s15b.log``), and
+the top's configuration now names its report; ``--only levels`` then
+passed.
+
+The third whole run (11 cores, ``--record``) on the same database is
+SIGNOFF PASS with 30 groups passed and the figures above
+(``runs/signoff_dog_top_t13.log``; 1 h 48 min, the drc group the last
+to end, at 1 h 43 min). Power at TT is 550.8 mW with the four partitions.

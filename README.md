@@ -28,10 +28,9 @@ partition of record is run s15 and the top of record is run t13. The
 whole `signoff run` of the partition is SIGNOFF PASS with 29 groups
 passed (`runs/signoff_dog_stripe_s15b.log`, rerun after the RTL checks
 were changed to start at the first reset). The top's whole run on run
-t13 passed 29 groups and failed only `levels`, which had read an older
-report of the partition (`runs/signoff_dog_top_t13_run2.log`); the top's
-configuration now names the partition's report, and the verdict of the
-whole run that followed is given in the table below. Flat timing of both
+t13 is SIGNOFF PASS with 30 groups passed (`runs/signoff_dog_top_t13.log`;
+the run before it failed only `levels`, which had read an older report of
+the partition, and the configuration now names that report). Flat timing of both
 netlists with their extracted parasitics passes at SS and FF in both
 modes (`runs/flat_timing_s15_t13.txt`), and the project's drop check
 sums 1.547% on VDD and 1.583% on VSS against 3%. The partition's
@@ -66,7 +65,7 @@ estimates.
 
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups (s15, rerun on the changed RTL checks) | 29 groups passed, `levels` failed on an older partition report (t13, second run); third run: see `runs/top_t13.rst` section 7 | `runs/signoff_dog_stripe_s15b.log`, `runs/signoff_dog_top_t13_run2.log` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups (s15, rerun on the changed RTL checks) | SIGNOFF PASS, 30 groups (t13) | `runs/signoff_dog_stripe_s15b.log`, `runs/signoff_dog_top_t13.log` |
 | Setup at SS / TT / FF, func | no negative slack | +0.6 / +98.3 / +139.2 ps (ports +9.6 ps at SS) | +7.9 / +155.4 / +211.3 ps | sign-off on s15 and t13 |
 | Setup at SS, shift | no negative slack | +9.6 ps | +4,406.6 ps | sign-off on s15 and t13 |
 | Hold at SS / TT / FF | no negative slack | +14.7 / +11.1 / +0.9 ps, the same in shift | +13.6 / +13.5 / +7.9 ps, the same in shift | sign-off on s15 and t13 |
@@ -101,14 +100,12 @@ and supply feed; hold at the top in one-corner sessions; the tile time
 (8,944 cycles); the bench assertion and proof behind the false path to
 the partitions' scan inputs; the project's checks with their bad inputs;
 complete detailed routes of the partition (run s15) and the top (run
-t13); the partition's whole sign-off run (SIGNOFF PASS); the top's
-sign-off groups, each passed in a whole run on t13; flat timing across
+t13); the whole sign-off runs of both levels (SIGNOFF PASS); flat timing across
 both levels; the drop split; scan shift simulation of both levels on the
 routed netlists; the unit benches in CI; the ECO's instance count and its
 route without router violations.
 
-Open: the partition's utilization (54.77%, two attempts); the top's
-SIGNOFF PASS in one whole run (see the Sign-off row); the ECO's sign-off
+Open: the partition's utilization (54.77%, two attempts); the ECO's sign-off
 (equivalence, setup at SS; `runs/eco.rst` section 7), the top on the
 changed partition, the hand-off of the changed design and release 1.0.
 Each known miss of the frozen design stands in `signoff/pending`.
