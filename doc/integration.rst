@@ -212,11 +212,12 @@ Reset            Minimum low         Effect
 ================ =================== =========================================================
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tile_tready`` and ``m_axis_tile_tvalid`` are low while ``rst_n``
-is asserted, and ``s_axis_tile_tready`` stays low in the first cycle after
-it rises. Ring bytes are taken from the third ``ring_clk`` cycle after
-``ring_rst_n`` rises. The constraints bound each reset pin to every first
-synchronizer stage by one ``clk`` period and carry no hold check there.
+``s_axis_tile_tready`` and ``m_axis_tile_tvalid`` are low from the third
+``clk`` edge after ``rst_n`` falls, and ``s_axis_tile_tready`` stays low
+in the first cycle after it rises. Ring bytes are taken from the third
+``ring_clk`` cycle after ``ring_rst_n`` rises. The constraints bound each
+reset pin to every first synchronizer stage by one ``clk`` period and
+carry no hold check there.
 
 6. Supply feed
 ==============

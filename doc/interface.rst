@@ -30,19 +30,27 @@ Port                      Dir   Width Behaviour
 ``s_axis_tile_tdata``     in    256   input beat, section 4.2 of the specification
 ``s_axis_tile_tvalid``    in    1     may rise and fall freely
 ``s_axis_tile_tlast``     in    1     expected on the last record beat of a tile
-``s_axis_tile_tready``    out   1     low in reset, until the configuration and all
-                                      credits are in, and while a beat cannot be taken
+``s_axis_tile_tready``    out   1     low from the third ``clk`` edge after ``rst_n``
+                                      falls, until the configuration and all credits
+                                      are in, and while a beat cannot be taken
 ``m_axis_tile_tdata``     out   256   output beat, section 4.3 of the specification
-``m_axis_tile_tvalid``    out   1     low in reset; once high, held until the beat moves
+``m_axis_tile_tvalid``    out   1     low from the third ``clk`` edge after ``rst_n``
+                                      falls; once high, held until the beat moves
 ``m_axis_tile_tlast``     out   1     high on the trailer beat only
 ``m_axis_tile_tready``    in    1     may rise and fall freely
 ========================= ===== ===== ================================================
 
 A beat moves on a rising edge of ``clk`` where ``tvalid`` and ``tready`` are
 both high. ``m_axis_tile_tdata`` and ``tlast`` stay stable while
-``tvalid`` is high and ``tready`` low. With both streams always ready the
-subsystem moves one beat a cycle in each direction during the stream
-sections.
+``tvalid`` is high and ``tready`` low. A beat that moves up to the third
+``clk`` edge after ``rst_n`` falls belongs to the tile that the reset
+aborts, because the pin passes two synchronizer stages and the port
+registers reset synchronously.
+
+With both streams always ready the measurement section moves one beat a
+cycle. The other sections move as fast as the stripes take and produce
+them, which is about half a beat a cycle for the output records and
+particles at one lane.
 
 2.2 Register ring
 -----------------
@@ -63,7 +71,9 @@ address 0x10, command 0x01               command byte out 0x81; register written
 address 0x10, command 0x02               command byte out 0x82; data bytes replaced by the register
 address 0x10, other command              passes unchanged, no action
 another address                          passes unchanged, no action
-fewer than seven bytes                   no action; the command byte is rewritten as above
+fewer than seven bytes                   no action; the command byte, and for a read the
+                                         data bytes that left before the cut, are
+                                         rewritten as above
 ======================================== ==========================================================
 
 2.3 Clocks, resets and test
@@ -79,7 +89,8 @@ scan chains in the shift mode only.
 ============
 
 The registers are listed below. Addresses are byte addresses of 32-bit
-registers. Unmapped addresses read 0 and ignore writes.
+registers. Unmapped addresses read 0 and ignore writes. An address that
+is not a multiple of 4 is unmapped.
 
 ======= ======== ====== ============ ======================================================
 Address Name     Access Reset        Fields
@@ -93,9 +104,11 @@ Address Name     Access Reset        Fields
 0x18    LAST     RO     0            last tile's leavers 15:0, discarded immigrants 31:16
 ======= ======== ====== ============ ======================================================
 
-COMMIT reads 0. A write to a read-only register is ignored. TILES and LAST
-are updated once for each output trailer, a few ``ring_clk`` cycles after
-it, and read as one consistent set.
+Bits outside the listed fields read 0 and ignore writes. COMMIT reads 0.
+A write to a read-only register is ignored. Both counts of TILES wrap at
+65,536. TILES and LAST are updated once for each output trailer, a few
+``ring_clk`` cycles after the trailer beat moves at the port, and read as
+one consistent set.
 
 4. Configuration
 ================
@@ -120,18 +133,21 @@ Reset                Observable effect
                      set has been requested again and every partition has granted its
                      credits; the next tile has sequence number 0; the ring registers
                      and the committed set are kept; TILES and LAST keep their values
-                     until the next trailer
+                     until the next trailer, from which tiles done and framing errors
+                     count again from 0; a status whose transfer ``rst_n`` cuts is lost
 ``ring_rst_n`` alone every ring register returns to its reset value, the committed set
                      included; a tile in progress finishes with its configuration;
                      the set in the ``clk`` domain stays in force until the next commit
 both together        both effects; the first tile runs with the reset values
 ==================== =================================================================
 
-Ring bytes that arrive while the ring is in reset, and in the first two
-``ring_clk`` cycles after ``ring_rst_n`` rises, are dropped and not
-forwarded. A packet whose first byte arrives in the third cycle or later
-is handled. ``s_axis_tile_tready`` is low in the first cycle after
-``rst_n`` rises, so no input beat moves then.
+Ring bytes are handled up to the second ``ring_clk`` edge after
+``ring_rst_n`` falls and dropped from the third, and a dropped byte is not
+forwarded. After ``ring_rst_n`` rises, bytes are dropped at the first two
+edges and handled from the third. A packet whose first bytes fall in those
+two dropped cycles has its bytes from the third cycle on taken as a new
+packet. ``s_axis_tile_tready`` is low in the first cycle after ``rst_n``
+rises, so no input beat moves then.
 
 6. Requests that meet
 =====================

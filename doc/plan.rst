@@ -171,7 +171,9 @@ number t (section 6.4), the generator is loaded with
     seed ^ (t << 16) ^ (k << 8) ^ l
 
 and with 1 where that value is 0. The state carries on from PREDICT into
-RESAMPLE. Tiles, stripes and lanes so never repeat one sequence.
+RESAMPLE. With one seed, the sequences repeat after a reset of ``clk``,
+where t restarts at 0, and after 65,536 tiles. A value of 0, loaded as 1,
+equals the value of lane 1 where ``LANES`` is above 1.
 
 3.3 PREDICT
 -----------
@@ -450,9 +452,11 @@ Code   Kind       Direction  Data
 A down channel carries, for each tile in order, one config flit, the
 particle flits, 512 mass flits, 256 measure flits and one norm flit. An up
 channel carries the leaver flits and a mark, 512 mass flits, one norm
-flit, ceil(m_k / 2) particle flits and one count flit. The top learns that
-a stripe has no particles left from its count flit, so the rotation of
-the particle section needs no count in advance.
+flit, ceil(m_k / 2) particle flits and one count flit. The number of
+particle flits down is free, since the partition takes particle flits
+until the first mass flit, and an invalid record takes no slot. The top
+learns that a stripe has no particles left from its count flit, so the
+rotation of the particle section needs no count in advance.
 
 Every partition carries the channels of the partitions east of it, since
 nothing can cross a partition at the top level. Its west edge has channels
@@ -528,9 +532,9 @@ consecutive cycles with ``ring_in_valid`` high: node address, command,
 register address and four data bytes, least significant first. Packets
 are separated by at least one idle cycle. Every byte passes the node with
 one cycle of delay to ``ring_out_data``. A packet cut short by an idle
-cycle is not acted on. Its bytes pass on, with the command byte already
-rewritten where the address and command matched, since that byte leaves
-before the cut is seen.
+cycle is not acted on. Its bytes pass on, with the command byte, and for
+a read the data bytes that left before the cut, rewritten where the
+address and command matched, since they leave before the cut is seen.
 
 The node answers to address 0x10. The commands are listed below.
 
@@ -581,9 +585,9 @@ requests the committed set by a level that the ring side sees through two
 stages. The ring side answers with a transfer of its committed set, and
 ``s_axis_tile_tready`` stays low until it has arrived.
 
-Status returns by the same kind of handshake after each tile's trailer:
-tiles done, framing errors, and the last tile's leavers and discarded
-immigrants. A status produced while a transfer is in progress replaces the
+Status returns by the same kind of handshake once each tile's trailer
+beat has moved at the port: tiles done, framing errors, and the last
+tile's leavers and discarded immigrants. A status produced while a transfer is in progress replaces the
 one waiting, so the ring reads the newest whole status.
 
 6.4 Tile sequence number
@@ -627,7 +631,9 @@ synchronized in its own domain by two stages. Every other register resets
 synchronously, since the kit's scan flops have no asynchronous reset. The
 clock-gate wrapper opens while reset is asserted, so every register behind
 a gate sees the reset. Each partition registers its reset once and passes
-it east, so ``u_stripeK`` leaves reset K + 1 cycles after the top.
+it east, so ``u_stripeK`` leaves reset K + 1 cycles after the top. A
+partition's valid, mark and credit outputs are low from the second
+``w_clk`` edge after ``w_rst_n`` falls.
 
 The resets and their effects are listed below.
 
@@ -647,8 +653,9 @@ partition stages and two cycles of ``ring_clk`` for the synchronizer into
 the ring domain. The minimum of ``ring_rst_n`` covers its two stages and
 the faster ``clk`` synchronizer. No port accepts a transfer while the logic
 behind it is in reset: ``s_axis_tile_tready`` and ``m_axis_tile_tvalid``
-are low, and ring bytes are dropped and not forwarded. A ring byte is taken
-from the third ``ring_clk`` cycle after ``ring_rst_n`` rises.
+are low from the third ``clk`` edge after ``rst_n`` falls, and ring bytes
+are dropped and not forwarded. A ring byte is taken from the third
+``ring_clk`` cycle after ``ring_rst_n`` rises.
 
 A handshake caught halfway by a reset of one side is cleared at both ends.
 A configuration transfer cut so by ``ring_rst_n`` leaves the shadow as it
@@ -831,8 +838,8 @@ The two budgets that depend on d_ft take the values below.
 =================================== ======== ======== ========
 Budget                              SS       TT       FF
 =================================== ======== ======== ========
-West input min, b_out - d_ft        -86.1    -56.2    -38.1
-East input max, B_out + w + d_ft    446.1    416.2    398.1
+West input min, b_out - d_ft        -86.1    -56.5    -38.8
+East input max, B_out + w + d_ft    446.1    416.5    398.8
 =================================== ======== ======== ========
 
 The west inputs are ``w_rst_n``, ``w_dn_data``, ``w_dn_valid``,
@@ -866,7 +873,7 @@ For hold, every sender keeps its outputs at least b_out after its own
 registers. An eastbound crossing loses d_ft against the receiver's later
 clock, so the west input minimum is b_out - d_ft, and the receiver's
 pin-to-register path must take at least d_ft - b_out + u_h plus the
-register's hold time: 94.1 ps at SS and 46.1 ps at FF. The flow repairs
+register's hold time: 94.1 ps at SS and 46.8 ps at FF. The flow repairs
 against the SS figure at both corners, since a delay that meets 94.1 ps
 at FF is longer still at SS. A westbound crossing gains d_ft, so the east
 input minimum is b_out. Both output minimums are -b_out, so every
@@ -1143,9 +1150,10 @@ the builder.
 Before the tree, every clock gate that clocks more than 64 registers, or
 whose registers spread over more than 25 um, is split into copies on the
 same enable and test enable, one for each region found by halving its
-registers along the longer side. Each gate (ICGx4, LVT) is placed at the
-centre of its own registers. The update pipeline's gate, which clocked
-3,946 flops over 146 x 105 um in run s6, becomes 80 gates, and the
+registers along the longer side. Each gate is an ICGx4 SLVT cell
+(``ICGx4_ASAP7_75t_SL``) placed at the centre of its own registers. The
+update pipeline's gate, which clocked 3,946 flops over 146 x 105 um in
+run s6, becomes 80 gates, and the
 partition has 296 gates in all. Every gated branch is then two or three
 levels deep, close to the depth of the free branches, so that the
 builder's coarse balance between gated and free branches leaves little
@@ -1177,8 +1185,9 @@ Leaves delayed                                     259 (264 buffers)
 Clock gates                                        296
 =================================== ============== ======================
 
-The top's tree is built the same way, and buffers are then added in front
-of ``u_stripe0``'s ``w_clk`` until the partition's mean register clock
+The top's tree is built the same way, with ICGx4 LVT gates
+(``ICGx4_ASAP7_75t_L``), and buffers are then added in front of
+``u_stripe0``'s ``w_clk`` until the partition's mean register clock
 lies d_ft after the mean of the top's channel registers at the slow
 corner. The partition's views give its insertion and d_ft at each corner.
 The figures of the partition's views are listed below: run s6 from its

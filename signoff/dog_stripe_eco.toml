@@ -55,8 +55,8 @@ vars = { SIGNOFF_MODE = "shift" }
 # ----------------------------------------------------------------------------
 
 # The partition's own budgets, derived in the specification's section on
-# partition budgets: inputs against the launching neighbour's clock,
-# outputs against clk on the west edge and clk_fwd on the east edge.
+# partition budgets. Inputs and outputs of both edges count from the mean
+# register clock of clk.
 [[timing.port]]
 name      = ["w_*"]
 input_ns  = [-0.01, 0.31]
