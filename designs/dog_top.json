@@ -83,16 +83,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=leavers",
-      "+test=zero",
+      "+test=leavers,alternation",
+      "+test=zero,births,exits +also=scale",
       "+test=overflow",
-      "+test=alternation",
-      "+test=births",
-      "+test=exits +also=scale",
       "+test=ring",
       "+test=reset_clk",
       "+test=reset_ring",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=tile_time",
+      "+test=credits",
+      "+test=status +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

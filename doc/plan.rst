@@ -201,15 +201,26 @@ The new record keeps the weight and holds x = X mod 16,384, y = Y mod
   stripes from k. It gets ``west`` for X < 0 and ``east`` for X >= 16,384
   and goes up the stripe's channel at once (section 5.2).
 - An emigrant has d = k - 1 or d = k + 1 and goes to that neighbour over the
-  exchange link (section 5.3).
+  exchange link (section 5.3). Emigrants leave on each link in read order.
 - A stayer has d = k. Stayers are written to copy B from slot 0 upward in
   read order, and each increments its cell's counter.
 
-Immigrants from the exchange links are taken in a fixed alternation, west
-first, then east, then west. The receiver waits for the link whose turn it
-is. A link whose mark has left its receive FIFO drops out of the
-alternation, and a link that does not exist (the west link of stripe 0 and
-the east link of stripe 3) is out from the start. Immigrant i in this order
+The read order is divided into exchange groups of 16 read cycles, so group
+g holds slots 16 x ``LANES`` x g to 16 x ``LANES`` x (g + 1) - 1. On each link
+the sender closes every group with a group end, which travels with the
+group's last emigrant on that link or alone when the group has none. Its
+last group is closed by the final mark instead, so a sender of n particles
+sends max(1, ceil(n / (16 x ``LANES``))) groups on each link.
+
+Immigrants from the exchange links are taken group by group in a fixed
+alternation: group 0 of the west link, group 0 of the east link, group 1 of
+the west link, and so on. The receiver waits for the link whose turn it is
+until that link's group end, which comes once the neighbour has routed the
+group's 16 read cycles, so a link that carries no emigrants holds the other
+back only while its sender's routing trails. A link whose final mark has
+left its receive FIFO drops out of the alternation, and a link that does
+not exist (the west link of stripe 0 and the east link of stripe 3) is out
+from the start. Immigrant i in this order
 is written to slot 1,023 - i of copy B if that slot lies above the stayers
 written so far, and is discarded otherwise. A stayer written to a slot that
 holds an immigrant replaces it, and a stayer wins a slot over an immigrant
@@ -218,10 +229,10 @@ the stayers at slots 0 to S-1 and the first min(I, 1,024 - S) immigrants in
 alternation order at slots 1,023 downward, whatever the timing. The
 discarded immigrants are counted in the tile's trailer.
 
-When the stripe's own particles are all routed and sent, it sends its mark
-on each exchange link and a mark up its channel. Once its own particles
-are all routed and written, a mark has left the receive FIFO of each link
-that exists and every immigrant is stored, the kept immigrants are counted
+When the stripe's own particles are all routed and sent, it sends its final
+mark on each exchange link and a mark up its channel. Once its own particles
+are all routed and written, a final mark has left the receive FIFO of each
+link that exists and every immigrant is stored, the kept immigrants are counted
 in one pass that reads their slots of copy B
 and increments their cells' counters, ``LANES`` a cycle. PREDICT then ends.
 
@@ -477,11 +488,14 @@ it holds. Its counter resets to zero, and the receiver returns one credit a
 cycle for each entry of its buffer once it has left reset, so nothing is
 sent into logic in reset. The reset release and the credits both move one
 register stage a cycle along the row, so a credit granted by the top never
-reaches a stripe that is still in reset. After that it returns one credit for each entry
-that it frees. The round trip of ``u_stripe3`` is 13 cycles: 4 cycles
-down to its input register, one into the buffer, one to pop, the credit
-count and the credit register, 3 feedthrough stages, and the sender's
-credit register and counter. Each receive buffer has 8 entries, which
+reaches a stripe that is still in reset. The top's up receivers
+therefore leave reset with the register that starts the partitions' reset
+chain, one cycle after the rest of the top. After that a receiver returns
+one credit for each entry that it frees. The round trip of ``u_stripeK``
+is 7 + 2K cycles, 13 for ``u_stripe3``: K + 1 cycles down to its input
+register, one into the buffer, one to pop, the credit count and the
+credit register, K feedthrough stages, and the sender's credit register
+and counter. Each receive buffer has 8 entries, which
 carries 8 / 13 = 0.62 flits a cycle to the farthest stripe, against the
 0.5 that the stream sections need.
 
@@ -492,9 +506,10 @@ A stripe sends an emigrant to its neighbour on a 64-bit link with static
 buffer allocation, as in the hop-by-hop scheme of the integrated rate and
 credit flow control paper (section "Why Credit Based Control in Local Area
 Networks"). Each direction carries ``data`` (64), ``valid``, ``mark`` and a
-returned ``credit``. A flit is valid data, a mark, or both. The mark travels
-with the stripe's last emigrant on that link, or alone when there is none,
-and passes the receive FIFO in order. The FIFO has 8 entries against a
+returned ``credit``. A flit carries an emigrant (``valid``), a group end
+(``mark``, section 3.3) or both. A mark alone with data bit 0 set is the
+final mark, and a mark alone otherwise carries data 0. Every flit passes
+the receive FIFO in order. The FIFO has 8 entries against a
 round trip of 4 cycles (data register, pop to credit register, credit
 wire, the sender's counter), and grants its entries after reset as in
 section 5.2. The receive path never waits on the send path, and a lane that
@@ -933,6 +948,9 @@ workload       0    768 particles a stripe in ordinary motion
                1    stripes 0 and 2 full, stripe 1 with all 1,024 particles in one cell
                2    stripes 0 to 2 full, each moving whole into its east neighbour
                3    768 particles a stripe, speeds up to 400 and weights up to 4,095
+               4    stripe 0 empty, stripe 1 full in its three east columns and moving
+                    east into stripe 2, stripe 2 full in one cell and moving west into
+                    one cell of stripe 1, stripe 3 full in one cell and staying
 leavers        0    374 particles, all leaving through the four edges and corners, 24
                     of them at full speed, so that the noise saturates the velocity
 zero           0    no particles
@@ -946,9 +964,9 @@ overflow       0    stripes 0 to 2 full and shifting one cell east, so 32 partic
                3    1,024 stayers in stripe 1 while both neighbours send it all of
                     theirs, so all 2,048 immigrants are discarded
 alternation    0    immigrants into stripes 1 and 2 from both sides, links that carry
-                    only a mark, invalid records between the valid ones, and six
-                    particles of stripe 3 queued in the receive FIFO of stripe 2
-                    while it waits for its west link
+                    only group ends and a final mark, invalid records between the
+                    valid ones, and six particles of stripe 3 queued in the receive
+                    FIFO of stripe 2 while it waits for its west link
                1    1,020 stayers in stripe 2, five immigrants from the west and three
                     from the east, of which alternation keeps four
 births         0    no particles, two measured objects and a free row
@@ -959,6 +977,18 @@ exits          0    particles placed exactly on every edge, corner and stripe bo
 scale          0    no particles, eight empty cells a stripe measured occupied, so
                     every entry is a birth of large mass at D = 668,304 and each
                     product of the resampler's scale stage carries into bit 29
+tile_time      0    as workload tile 4
+               1    as tile 0, other draws
+               2    stripes 0 to 2 full, each moving whole into one cell of its east
+                    neighbour
+               3    as tile 0, other draws
+               4    as tile 0, other draws
+credits        0    1,024 particles of weight 2,000 at rest in cell 0 of stripe 3,
+                    every measurement and record 0
+               1    the same in stripe 0
+               2    the same in stripe 1
+               3    the same in stripe 2
+status         0-5  10 to 40 particles a stripe, three of them leaving west
 ============== ==== ==================================================================
 
 11.2 Testbench
@@ -966,49 +996,67 @@ scale          0    no particles, eight empty cells a stripe measured occupied, 
 
 The self-checking top-level testbench drives both streams and the ring
 and compares every output beat with the model's, tile leavers as a
-multiset since their order is free. Each run ends by reading TILES and
-LAST against the last trailer. The twelve runs are listed below. They
-take about 14 s together in Verilator.
+multiset since their order is free. Each test ends by reading TILES and
+LAST against the last trailer. A run holds one or more tests, each
+started from both resets. The twelve runs are listed below. They take
+about 16 s together in Verilator.
 
-=================== ============ ====================================================
-Run                 Case         Checks
-=================== ============ ====================================================
-``workload``        workload     all tiles back to back, prints ``tile_cycles``,
-                                 R8, R11, R15
-``stalls``          workload     tiles 0 and 1 with random stalls of 25% on the input
-                                 and 50% on the output, R2, R4
-``leavers``         leavers      50% stalls on the output, R1
-``zero``            zero         R3
-``overflow``        overflow     20% stalls on both streams and a 16-cycle stop of
-                                 the sink three beats before each trailer. The ring
-                                 clock stops from tile 0 to tile 2, so a status
-                                 waits for its handshake, and the status of tile 1
-                                 is read while the sink holds tile 2. LAST then
-                                 shows the 2,048 discards of tile 3, R12
-``alternation``     alternation  30% stalls on both streams, R4, R5
-``births``          births       R13
-``exits``           exits, then  R14; then the carry into bit 29 of the scale product
-                    scale        (``+also=scale``)
-``ring``            leavers      register map and reset values, read-only and
-                                 unmapped addresses, packets for another node or
-                                 with another command, a packet of nine bytes,
-                                 packets cut to 1 to 6 bytes,
-                                 a commit during a tile, and a ``tlast`` moved to
-                                 the header, which counts two framing errors, R6
-``reset_clk``       workload     ``rst_n`` alone while tile 1 loads and tile 0
-                                 unloads, with a SEED write pending, a header offered
-                                 in the first cycle after it, then tile 0 again, R6,
-                                 R16
-``reset_ring``      births       ``ring_rst_n`` alone in mid-tile, a byte in its last
-                                 cycle and one in the first after it dropped, a read
-                                 in the third answered, then a tile on the set that
-                                 the ``clk`` side kept and one after a new commit, R6
-``reset_both``      births       both resets from a random point, ``rst_n`` in each
-                                 of 40 cycles of a configuration transfer, then 24
-                                 tiles with ``ring_rst_n`` in the configuration
-                                 transfer before each and a reset of either side in
-                                 the status transfer after every other one, R6
-=================== ============ ====================================================
+======================= ============ ================================================
+Run                     Case         Checks
+======================= ============ ================================================
+``workload``            workload     all tiles back to back, prints ``tile_cycles``,
+                                     R8, R11, R15
+``stalls``              workload     tiles 0 and 1 with random stalls of 25% on the
+                                     input and 50% on the output, R2, R4
+``leavers,alternation`` leavers,     50% stalls on the output, R1; then 30% stalls on
+                        alternation  both streams, R4, R5
+``zero,births,exits``   zero,        R3, R13, R14; then the carry into bit 29 of the
+                        births,      scale product (``+also=scale``)
+                        exits, scale
+``overflow``            overflow     20% stalls on both streams and a 16-cycle stop
+                                     of the sink three beats before each trailer.
+                                     The ring clock stops from tile 0 to tile 2, so
+                                     a status waits for its handshake, and the
+                                     status of tile 1 is read while the sink holds
+                                     tile 2. LAST then shows the 2,048 discards of
+                                     tile 3, R12
+``ring``                leavers      register map and reset values, read-only and
+                                     unmapped addresses, packets for another node or
+                                     with another command, a packet of nine bytes,
+                                     packets cut to 1 to 6 bytes, a commit during a
+                                     tile, and a ``tlast`` moved to the header,
+                                     which counts two framing errors, R6
+``reset_clk``           workload     ``rst_n`` alone while tile 1 loads and tile 0
+                                     unloads, with a SEED write pending, a header
+                                     offered in the first cycle after it, then tile
+                                     0 again, R6, R16
+``reset_ring``          births       ``ring_rst_n`` alone in mid-tile, a byte in its
+                                     last cycle and one in the first after it
+                                     dropped, a read in the third answered, then a
+                                     tile on the set that the ``clk`` side kept and
+                                     one after a new commit, R6
+``reset_both``          births       both resets from a random point, ``rst_n`` in
+                                     each of 40 cycles of a configuration transfer,
+                                     then 24 tiles with ``ring_rst_n`` in the
+                                     configuration transfer before each and a reset
+                                     of either side in the status transfer after
+                                     every other one, R6
+``tile_time``           tile_time    tiles back to back with both streams ready,
+                                     fails when an interval between trailers
+                                     exceeds 9,500 cycles
+``credits``             credits      each tile alone after both resets and again
+                                     after ``rst_n`` alone for 33 cycles; particle
+                                     beats 2 to 256 within ceil(510 (7 + 2k) / 8),
+                                     at least 510, plus 13 cycles, at the input and
+                                     at the output
+``status``              status       trailer held 400 cycles from its first offer,
+                                     TILES and LAST read 12 ``ring_clk`` cycles
+                                     later, then ``rst_n`` for 33 cycles with the
+                                     trailer held and read again (0 and 0 both
+                                     times); then all six tiles with 50% output
+                                     stalls and trailer holds of 0 to 399 cycles
+                                     while TILES is polled
+======================= ============ ================================================
 
 The partition is tested where it stands, in all four copies, by the same
 runs. Unit testbenches of the channel, the counter, UPDATE, RESAMPLE, the

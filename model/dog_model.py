@@ -11,6 +11,7 @@ COLUMNS = 32
 ROWS = 64
 FULL = 4095
 LANES = 1
+GROUP_READS = 16
 
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
@@ -195,6 +196,12 @@ def predict(particles, k, config, generators):
     lanes = len(generators)
     result = Prediction()
 
+    # Exchange groups of GROUP_READS read cycles, at least one a link
+    group_slots = GROUP_READS * lanes
+    groups = max(1, -(-len(particles) // group_slots))
+    result.west = [[] for _ in range(groups)]
+    result.east = [[] for _ in range(groups)]
+
     # Lane s mod LANES draws for slot s, so one pass in slot order keeps
     # each lane's draws in its own slot order.
     for slot, particle in enumerate(particles):
@@ -210,9 +217,9 @@ def predict(particles, k, config, generators):
         if not inside or abs(destination - k) >= 2:
             result.leavers.append(record)
         elif destination == k - 1:
-            result.west.append(record)
+            result.west[slot // group_slots].append(record)
         elif destination == k + 1:
-            result.east.append(record)
+            result.east[slot // group_slots].append(record)
         else:
             result.stayers.append(record)
 
@@ -221,11 +228,11 @@ def predict(particles, k, config, generators):
 
 def alternate(from_west, from_east):
     order = []
-    for i in range(max(len(from_west), len(from_east))):
-        if i < len(from_west):
-            order.append(from_west[i])
-        if i < len(from_east):
-            order.append(from_east[i])
+    for group in range(max(len(from_west), len(from_east))):
+        if group < len(from_west):
+            order.extend(from_west[group])
+        if group < len(from_east):
+            order.extend(from_east[group])
     return order
 
 

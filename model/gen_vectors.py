@@ -133,6 +133,55 @@ def pad_inside(tile, positions):
                 particles.insert(position, stray)
 
 
+def light_cells(tile, rng):
+    # Conflict stays far below 7/8 in every cell
+    for column in range(128):
+        for row in range(64):
+            tile.measure(column, row, rng.randint(0, 255), rng.randint(0, 60))
+            tile.record(column, row, rng.randint(0, 2000), rng.randint(0, 800), rng.randint(0, 255))
+
+
+def crossing_tile(rng):
+    # Stripe 1 moves east into stripe 2, stripe 2 moves west into one cell
+    # of stripe 1, stripe 3 stays in cell 333 and stripe 0 is empty.
+    tile = Tile()
+    for _ in range(1024):
+        tile.add(rng.randint(7896, 8191), rng.randint(200, 8000), rng.randint(300, 500), 0,
+                 rng.randint(1500, 4095))
+    for _ in range(1024):
+        tile.add(8242, 1344, -150, 0, rng.randint(1500, 4095))
+    for _ in range(1024):
+        tile.add(128 * (3 * COLUMNS + 13) + 64, 128 * 10 + 64, 0, 0, rng.randint(1500, 4095))
+    light_cells(tile, rng)
+    return tile
+
+
+def chain_tile(rng):
+    # Stripes 0 to 2 full, each moving whole into one cell of its east neighbour
+    tile = Tile()
+    for k in range(3):
+        for _ in range(1024):
+            tile.add(128 * (COLUMNS * k + 31) + 64, 128 * (20 + 10 * k) + 64, 256, 0,
+                     rng.randint(1500, 4095))
+    light_cells(tile, rng)
+    return tile
+
+
+def check_crossing(result):
+    stripes = result.stripes
+    assert [s.loaded for s in stripes] == [0, 1024, 1024, 1024]
+    assert stripes[1].immigrants == 1024 and stripes[2].immigrants > 1000
+    assert stripes[3].stayers == 1024 and stripes[3].immigrants == 0
+
+
+def check_chain(result):
+    stripes = result.stripes
+    assert [s.stayers for s in stripes] == [0, 0, 0, 0]
+    assert [s.immigrants for s in stripes] == [0, 1024, 1024, 1024]
+    for k in range(1, STRIPES):
+        assert sum(c.weight_sum > 0 for c in stripes[k].cells) == 1
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -168,6 +217,7 @@ def workload(rng, config, lanes):
     tiles.append(tile)
 
     tiles.append(ordinary_tile(rng, [768] * 4, 400, (50, 4095)))
+    tiles.append(crossing_tile(rng))
     return tiles
 
 
@@ -177,6 +227,7 @@ def check_workload(results):
     east = results[2].stripes
     assert [s.stayers for s in east] == [0, 0, 0, 0]
     assert [s.immigrants for s in east] == [0, 1024, 1024, 1024]
+    check_crossing(results[4])
 
 
 def leavers(rng, config, lanes):
@@ -442,10 +493,66 @@ def check_scale(results):
     assert all(s.births == len(s.drawn) > 760 and len(s.drawn) < s.quota for s in stripes)
 
 
+def tile_time(rng, config, lanes):
+    tiles = [crossing_tile(rng) for _ in range(2)]
+    tiles.append(chain_tile(rng))
+    tiles += [crossing_tile(rng) for _ in range(2)]
+    return tiles
+
+
+def check_tile_time(results):
+    for t in (0, 1, 3, 4):
+        check_crossing(results[t])
+    check_chain(results[2])
+
+
+def credits(rng, config, lanes):
+    # Tile j holds its particles in cell 0 of stripe (j + 3) mod 4 alone
+    tiles = []
+    for k in (3, 0, 1, 2):
+        tile = Tile()
+        for _ in range(1024):
+            tile.add(128 * COLUMNS * k + 64, 64, 0, 0, 2000)
+        tiles.append(tile)
+    return tiles
+
+
+def check_credits(results):
+    for result, k in zip(results, (3, 0, 1, 2)):
+        assert [len(s.drawn) for s in result.stripes] == [1024 if j == k else 0 for j in range(STRIPES)]
+
+
+def status(rng, config, lanes):
+    tiles = []
+    for _ in range(6):
+        tile = Tile()
+        counts = [rng.randint(10, 40) for _ in range(STRIPES)]
+        counts[0] -= 3
+        for k in range(STRIPES):
+            scatter_particles(tile, rng, k, counts[k], 60, (300, 1500),
+                              columns=(4, 27), rows=(4, 59))
+
+        # Three west leavers, so that LAST is not zero
+        for _ in range(3):
+            x, y = in_cell(rng, 0, rng.randint(2, 61))
+            tile.add(x, y, rng.randint(-480, -300), 0, rng.randint(300, 1500))
+        random_measurements(tile, rng)
+        random_records(tile, rng)
+        tiles.append(tile)
+    return tiles
+
+
+def check_status(results):
+    for result in results:
+        assert all(10 <= s.loaded <= 40 for s in result.stripes)
+        assert result.leavers >= 3
+
+
 # name, seed, (pos_shift, vel_shift, birth_shift), (p_birth, decay), builder, check, purpose
 CASES = [
     ("workload", 0x5EED0001, (5, 5, 4), (16, 230), workload, check_workload,
-     "Four full tiles: ordinary, one-cell cluster, stripes leaving east, mixed motion"),
+     "Five full tiles: ordinary, one-cell cluster, stripes leaving east, mixed motion, "
+     "stripes 1 and 2 crossing"),
     ("leavers", 0x5EED0002, (4, 4, 4), (16, 230), leavers, check_leavers,
      "Every particle leaves through the four edges and corners, some at full speed"),
     ("zero", 0x5EED0003, (6, 6, 5), (24, 230), zero, check_zero,
@@ -461,6 +568,12 @@ CASES = [
      "Particles placed exactly on every edge, corner and stripe boundary"),
     ("scale", 0x5EED0008, (6, 6, 4), (16, 230), scale, check_scale,
      "Sparse births whose scale products carry across the middle of the adder"),
+    ("tile_time", 0x00000001, (5, 5, 2), (8, 230), tile_time, check_tile_time,
+     "Full tiles at the slowest distributions found, on the reset set"),
+    ("credits", 0x00000001, (5, 5, 2), (8, 230), credits, check_credits,
+     "One stripe's 1,024 particles in one cell, in each stripe in turn, on the reset set"),
+    ("status", 0x5EED0009, (6, 6, 4), (16, 230), status, check_status,
+     "Small tiles with a few leavers each, for the status registers"),
 ]
 
 

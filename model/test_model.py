@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from dog_model import (Config, Generator, RegisterRing, TileInput, alternate,
                        birth_particle, cell_of, clamp_counts, encode_input,
                        fill_copy_b, generator_seed, join, normalize, pack_measurement,
-                       pack_particle, parse_input, particle_vx, particle_vy, particle_x,
+                       pack_particle, parse_input, particle_vx, particle_weight, particle_vy, particle_x,
                        particle_y,
                        predict, prefix_sum, count_cells, process_tile, resample,
                        scatter, update_cell)
@@ -116,9 +116,9 @@ def check_overflow_keeps_first():
 
 
 def check_alternation_order():
-    expect(alternate(["w0", "w1"], ["e0", "e1", "e2", "e3"]),
-           ["w0", "e0", "w1", "e1", "e2", "e3"])
-    expect(alternate([], ["e0", "e1"]), ["e0", "e1"])
+    expect(alternate([["w0", "w1"], [], ["w2"]], [["e0"], ["e1", "e2"], ["e3"], ["e4"]]),
+           ["w0", "w1", "e0", "e1", "e2", "w2", "e3", "e4"])
+    expect(alternate([], [["e0", "e1"], ["e2"]]), ["e0", "e1", "e2"])
 
 
 def check_scatter_stable():
@@ -146,10 +146,21 @@ def check_routing_and_noise():
     # r = 0x80 7F 10 F0: nx = -16 >> 5, ny = 16 >> 5, nvx = 127 >> 5, nvy = -128 >> 5
     particle = pack_particle(4090, 500, 511, 0, 9)
     result = predict([particle], 0, CONFIG, [FixedDraws([0x807F10F0])])
-    expect((len(result.east), len(result.stayers)), (1, 0))
-    moved = result.east[0]
+    expect((len(result.east[0]), len(result.stayers)), (1, 0))
+    moved = result.east[0][0]
     expect((particle_x(moved), particle_y(moved), particle_vx(moved)),
            (4090 + 511 - 1, 500 - 4, 511))
+
+
+def check_emigrant_groups():
+    # Two lanes read 32 slots a group, so slots 0, 31, 32 and 70 fall in groups 0, 0, 1 and 2
+    particles = [particle_at(8, 8) for _ in range(71)]
+    for slot in (0, 31, 32, 70):
+        particles[slot] = pack_particle(4000, 500, 200, 0, slot)
+    result = predict(particles, 0, CONFIG, [FixedDraws([0] * 36), FixedDraws([0] * 35)])
+    expect([[particle_weight(p) for p in group] for group in result.east], [[0, 31], [32], [70]])
+    result = predict([], 1, CONFIG, [FixedDraws([])])
+    expect((result.west, result.east), ([[]], [[]]))
 
 
 def check_lane_draws():
@@ -200,6 +211,7 @@ CHECKS = [
     check_zero_quota_draws_nothing,
     check_overflow_keeps_first,
     check_alternation_order,
+    check_emigrant_groups,
     check_scatter_stable,
     check_exit_flags,
     check_routing_and_noise,

@@ -46,6 +46,7 @@ package dog_pkg;
   // Channel and link depths
   localparam int CHANNEL_DEPTH    = 8;
   localparam int EXCHANGE_DEPTH   = 8;
+  localparam int EXCHANGE_GROUP   = 16;
 
   // Configuration flit fields
   localparam int F_SEED_LSB       = 0;

@@ -49,9 +49,10 @@ module dog_exchange_rx
     end
   end
 
+  // A mark alone carries data too, since bit 0 tells the final mark
   dog_clock_gate u_in_gate (
     .clk         (clk),
-    .enable      (pin_valid),
+    .enable      (pin_valid || pin_mark),
     .test_enable (test_mode),
     .rst         (rst),
     .gated_clk   (in_clk)

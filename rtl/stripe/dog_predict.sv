@@ -305,6 +305,34 @@ module dog_predict
                     && !draw_valid_q && !motion_valid_q && pending_q == '0;
 
   // ==========================================================================
+  // Exchange groups
+  // ==========================================================================
+
+  // Every EXCHANGE_GROUP route groups close an exchange group on both links,
+  // except the last, which the final mark closes.
+  localparam int GROUP_BITS = $clog2(EXCHANGE_GROUP);
+  localparam int OWED_BITS  = $clog2(STRIPE_SLOTS / EXCHANGE_GROUP + 1);
+
+  logic [GROUP_BITS-1:0] route_index_q;
+  logic [10:0]           route_next_q;
+  logic                  route_closes_q;
+  logic                  group_closed;
+
+  assign group_closed = route_closes_q && pending_q != '0 && pending_next == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      route_index_q  <= '0;
+      route_next_q   <= 11'(LANES);
+      route_closes_q <= 1'b0;
+    end else if (load_route) begin
+      route_index_q  <= route_index_q + 1'b1;
+      route_next_q   <= route_next_q + 11'(LANES);
+      route_closes_q <= &route_index_q && route_next_q < total_q;
+    end
+  end
+
+  // ==========================================================================
   // Routing
   // ==========================================================================
 
@@ -409,18 +437,24 @@ module dog_predict
   // ==========================================================================
 
   // Each link holds its newest emigrant back until the next one arrives or
-  // the own particles are done, so that the mark can travel with the last.
-  logic        west_hold_valid_q;
-  logic [63:0] west_hold_q;
-  logic        west_mark_sent_q;
-  logic        west_take;
-  logic        east_hold_valid_q;
-  logic [63:0] east_hold_q;
-  logic        east_mark_sent_q;
-  logic        east_take;
+  // its group closes, so that the group end can travel with the last. A
+  // mark alone with data bit 0 set is the final mark, which closes the last
+  // group.
+  logic                 west_hold_valid_q;
+  logic [63:0]          west_hold_q;
+  logic                 west_mark_sent_q;
+  logic [OWED_BITS-1:0] west_owed_q;
+  logic                 west_take;
+  logic                 west_end_sent;
+  logic                 east_hold_valid_q;
+  logic [63:0]          east_hold_q;
+  logic                 east_mark_sent_q;
+  logic [OWED_BITS-1:0] east_owed_q;
+  logic                 east_take;
+  logic                 east_end_sent;
 
-  assign west_take   = west_pending != '0 && (!west_hold_valid_q || west_send_ready);
-  assign east_take   = east_pending != '0 && (!east_hold_valid_q || east_send_ready);
+  assign west_take   = west_pending != '0 && west_owed_q == '0 && (!west_hold_valid_q || west_send_ready);
+  assign east_take   = east_pending != '0 && east_owed_q == '0 && (!east_hold_valid_q || east_send_ready);
   assign west_accept = west_take ? west_first : '0;
   assign east_accept = east_take ? east_first : '0;
 
@@ -429,11 +463,15 @@ module dog_predict
     west_send_has_data = west_hold_valid_q;
     west_send_mark     = 1'b0;
     west_send_data     = west_hold_valid_q ? west_hold_q : '0;
-    if (west_hold_valid_q && west_pending != '0) begin
+    if (west_owed_q != '0) begin
+      west_send_valid = 1'b1;
+      west_send_mark  = 1'b1;
+    end else if (west_hold_valid_q && west_pending != '0) begin
       west_send_valid = 1'b1;
     end else if (own_done && west_exists && !west_mark_sent_q) begin
       west_send_valid = 1'b1;
-      west_send_mark  = 1'b1;
+      west_send_mark  = !west_hold_valid_q;
+      west_send_data  = west_hold_valid_q ? west_hold_q : 64'd1;
     end
   end
 
@@ -442,36 +480,51 @@ module dog_predict
     east_send_has_data = east_hold_valid_q;
     east_send_mark     = 1'b0;
     east_send_data     = east_hold_valid_q ? east_hold_q : '0;
-    if (east_hold_valid_q && east_pending != '0) begin
+    if (east_owed_q != '0) begin
+      east_send_valid = 1'b1;
+      east_send_mark  = 1'b1;
+    end else if (east_hold_valid_q && east_pending != '0) begin
       east_send_valid = 1'b1;
     end else if (own_done && east_exists && !east_mark_sent_q) begin
       east_send_valid = 1'b1;
-      east_send_mark  = 1'b1;
+      east_send_mark  = !east_hold_valid_q;
+      east_send_data  = east_hold_valid_q ? east_hold_q : 64'd1;
     end
   end
+
+  assign west_end_sent = west_owed_q != '0 && west_send_ready;
+  assign east_end_sent = east_owed_q != '0 && east_send_ready;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       west_hold_valid_q <= 1'b0;
       west_mark_sent_q  <= 1'b0;
+      west_owed_q       <= '0;
       east_hold_valid_q <= 1'b0;
       east_mark_sent_q  <= 1'b0;
+      east_owed_q       <= '0;
     end else begin
       if (west_take) begin
         west_hold_valid_q <= 1'b1;
       end else if (west_send_valid && west_send_ready) begin
         west_hold_valid_q <= 1'b0;
       end
-      if (west_send_valid && west_send_mark && west_send_ready) begin
+      if (west_send_valid && west_send_mark && west_send_ready && west_owed_q == '0) begin
         west_mark_sent_q <= 1'b1;
+      end
+      if (west_exists) begin
+        west_owed_q <= west_owed_q + OWED_BITS'(group_closed) - OWED_BITS'(west_end_sent);
       end
       if (east_take) begin
         east_hold_valid_q <= 1'b1;
       end else if (east_send_valid && east_send_ready) begin
         east_hold_valid_q <= 1'b0;
       end
-      if (east_send_valid && east_send_mark && east_send_ready) begin
+      if (east_send_valid && east_send_mark && east_send_ready && east_owed_q == '0) begin
         east_mark_sent_q <= 1'b1;
+      end
+      if (east_exists) begin
+        east_owed_q <= east_owed_q + OWED_BITS'(group_closed) - OWED_BITS'(east_end_sent);
       end
     end
   end
@@ -523,9 +576,12 @@ module dog_predict
   logic [1:0]  arrival_offset;
   logic        pop_any;
   logic        pop_has_data;
+  logic        pop_mark;
+  logic        pop_final;
   logic [63:0] pop_data;
 
-  // A link drops out of the alternation once its mark has been popped.
+  // The turn passes at each group end, and a link drops out of the
+  // alternation once its final mark has been popped.
   assign west_open    = west_exists && !west_mark_seen_q;
   assign east_open    = east_exists && !east_mark_seen_q;
   assign turn_west    = west_open && (!turn_east_q || !east_open);
@@ -548,12 +604,16 @@ module dog_predict
   always_comb begin
     if (west_pop) begin
       pop_has_data = west_head_has_data;
+      pop_mark     = west_head_mark;
       pop_data     = west_head_data;
     end else begin
       pop_has_data = east_head_has_data;
+      pop_mark     = east_head_mark;
       pop_data     = east_head_data;
     end
   end
+
+  assign pop_final = pop_mark && !pop_has_data && pop_data[0];
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -563,13 +623,13 @@ module dog_predict
       immigrants_q     <= '0;
       arrival_valid_q  <= 1'b0;
     end else begin
-      if (pop_any) begin
+      if (pop_any && pop_mark) begin
         turn_east_q <= west_pop;
       end
-      if (west_pop && west_head_mark) begin
+      if (west_pop && pop_final) begin
         west_mark_seen_q <= 1'b1;
       end
-      if (east_pop && east_head_mark) begin
+      if (east_pop && pop_final) begin
         east_mark_seen_q <= 1'b1;
       end
       if (pop_any && pop_has_data) begin

@@ -262,10 +262,17 @@ module dog_top
   logic [3:0]          unload_pop;
   logic [3:0]          norm_pop;
 
+  // The up receivers leave reset with the partitions' reset register, so
+  // that their first credits reach each partition's registers after its
+  // own reset has ended.
+  logic up_rst;
+
+  assign up_rst = rst || !stripe_rst_n_q;
+
   for (genvar k = 0; k < 4; k++) begin : g_up
     dog_channel_rx u_rx (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (up_rst),
       .test_mode  (test_mode),
       .pin_valid  (up_valid[k]),
       .pin_kind   (up_kind[k]),

@@ -75,8 +75,9 @@ module dog_unloader
   logic                   produce;
   logic [1:0]             next_turn;
   logic [1:0]             leaver_valid_count;
-  logic [15:0]            discarded_sum;
   logic [255:0]           trailer;
+  logic                   trailer_moved;
+  logic [15:0]            moved_discarded;
 
   // --------------------------------------------------------------------------
   // Output buffer
@@ -264,13 +265,17 @@ module dog_unloader
   // Trailer
   // --------------------------------------------------------------------------
 
-  assign discarded_sum = 16'(discarded_q[0]) + 16'(discarded_q[1])
-                       + 16'(discarded_q[2]) + 16'(discarded_q[3]);
-
   assign trailer = {96'd0, tiles_done_q,
                     4'd0, discarded_q[3], 4'd0, discarded_q[2], 4'd0, discarded_q[1], 4'd0, discarded_q[0],
                     5'd0, drawn_q[3], 5'd0, drawn_q[2], 5'd0, drawn_q[1], 5'd0, drawn_q[0],
                     leavers_q};
+
+  // The status follows the trailer's handshake at the port, so a held or
+  // aborted trailer is never counted. Its figures are read back from the
+  // output register.
+  assign trailer_moved   = m_axis_tile_tvalid && m_axis_tile_tready && m_axis_tile_tlast;
+  assign moved_discarded = 16'(m_axis_tile_tdata[80 +: 12]) + 16'(m_axis_tile_tdata[96 +: 12])
+                         + 16'(m_axis_tile_tdata[112 +: 12]) + 16'(m_axis_tile_tdata[128 +: 12]);
 
   assign leaver_data        = flit_data[leaver_stripe];
   assign leaver_valid_count = 2'(leaver_data[P_VALID_BIT]) + 2'(leaver_data[64 + P_VALID_BIT]);
@@ -344,10 +349,6 @@ module dog_unloader
         end
         default: begin
           if (produce) begin
-            tiles_done_q     <= tiles_done_q + 16'd1;
-            last_leavers_q   <= leavers_q;
-            last_discarded_q <= discarded_sum;
-            status_update_q  <= 1'b1;
             leavers_q        <= '0;
             ended_q          <= '0;
             turn_q           <= '0;
@@ -355,6 +356,13 @@ module dog_unloader
           end
         end
       endcase
+
+      if (trailer_moved) begin
+        tiles_done_q     <= tiles_done_q + 16'd1;
+        last_leavers_q   <= m_axis_tile_tdata[15:0];
+        last_discarded_q <= moved_discarded;
+        status_update_q  <= 1'b1;
+      end
     end
   end
 

@@ -58,6 +58,18 @@ module dog_tb;
   localparam int STATUS_SPAN_CLK  = 32;
   localparam int STATUS_SPAN_RING = 6;
 
+  // Largest interval between trailers at LANES = 1, which the top keeps
+  localparam int TILE_CYCLES_LIMIT = 9500;
+
+  // A particle section of 1,024 particles of one stripe is 512 flits on
+  // that stripe's channel. It is timed from its second beat, because the
+  // output rotation may wait after the first for the count flits of the
+  // empty stripes. A channel moves at most one flit a cycle, and its 8
+  // credits cover a round trip of 7 + 2k cycles to stripe k.
+  localparam int PARTICLE_FLITS  = 510;
+  localparam int CHANNEL_CREDITS = 8;
+  localparam int TRAILER_HOLD    = 400;
+
   // ==========================================================================
   // Ports and design
   // ==========================================================================
@@ -311,6 +323,11 @@ module dog_tb;
   int          framing_expected;
   int          header_cycle [$];
   int          input_end_cycle [$];
+  int          input_particle_second;
+  int          input_particle_last;
+  int          input_particle_beats;
+  int          input_particle_span [$];
+  int          input_particle_count [$];
   tile_entry_t expect_queue [$];
 
   initial begin
@@ -329,7 +346,18 @@ module dog_tb;
     input_beats_taken  = 0;
     misframed_position = -1;
     framing_expected   = 0;
+    input_particle_second = 0;
+    input_particle_last   = 0;
+    input_particle_beats  = 0;
   end
+
+  // The particle section of an input tile lies between the 512 measurement
+  // beats after the header and the 1,024 record beats at its end.
+  function automatic bit input_particle_line(input int line);
+    int tile;
+    tile = send_list[send_position];
+    return line >= input_start[tile] + 513 && line < input_start[tile + 1] - 1024;
+  endfunction
 
   // The tile at this place in the send list has its tlast moved from the
   // last record beat to the header, which counts two framing errors.
@@ -359,10 +387,19 @@ module dog_tb;
         sequence_next++;
         headers_accepted++;
         header_cycle.push_back(clk_cycle);
+        input_particle_beats = 0;
+      end
+      if (input_particle_line(send_line)) begin
+        if (input_particle_beats == 1)
+          input_particle_second = clk_cycle;
+        input_particle_last = clk_cycle;
+        input_particle_beats++;
       end
       send_line++;
       if (send_line == input_start[send_list[send_position] + 1]) begin
         input_end_cycle.push_back(clk_cycle);
+        input_particle_span.push_back(input_particle_beats > 1 ? input_particle_last - input_particle_second : 0);
+        input_particle_count.push_back(input_particle_beats);
         send_position++;
         if (send_position < send_list.size())
           send_line = input_start[send_list[send_position]];
@@ -422,9 +459,15 @@ module dog_tb;
   int          tiles_done;
   int          tile_first_cycle;
   int          tile_beats;
+  int          particle_line;
+  int          particle_second;
+  int          particle_last;
+  int          particle_beats;
   int          trailer_cycle [$];
   int          output_first_cycle [$];
   int          output_tile_beats [$];
+  int          output_particle_span [$];
+  int          output_particle_count [$];
   logic [63:0] leaver_pool [$];
   logic [255:0] last_trailer;
   logic [255:0] trailers [$];
@@ -444,6 +487,10 @@ module dog_tb;
     tiles_done         = 0;
     tile_first_cycle   = 0;
     tile_beats         = 0;
+    particle_line      = 0;
+    particle_second    = 0;
+    particle_last      = 0;
+    particle_beats     = 0;
     last_trailer       = '0;
   end
 
@@ -500,6 +547,13 @@ module dog_tb;
       output_active    = 1'b1;
       tile_first_cycle = clk_cycle;
       tile_beats       = 0;
+
+      // Particle beats follow the leavers and the 1,024 record beats.
+      particle_line = output_line;
+      while (particle_line < output_end && output_lines[particle_line][LINE_LEAVER])
+        particle_line++;
+      particle_line += 1024;
+      particle_beats = 0;
     end
 
     // Tile leavers, compared as a multiset
@@ -526,6 +580,12 @@ module dog_tb;
     if (data !== expected || last !== expected_last)
       fail($sformatf("output beat %0d (line %0d): got %s, expected %s", beat, output_line,
                      beat_text(data, last), beat_text(expected, expected_last)));
+    if (output_line >= particle_line && !expected_last) begin
+      if (particle_beats == 1)
+        particle_second = clk_cycle;
+      particle_last = clk_cycle;
+      particle_beats++;
+    end
     output_line++;
 
     // End of a tile
@@ -536,22 +596,56 @@ module dog_tb;
       trailer_cycle.push_back(clk_cycle);
       output_first_cycle.push_back(tile_first_cycle);
       output_tile_beats.push_back(tile_beats);
+      output_particle_span.push_back(particle_beats > 1 ? particle_last - particle_second : 0);
+      output_particle_count.push_back(particle_beats);
       tiles_done++;
     end
   endtask
 
   // A trailer pause stops the sink with three beats of the tile left, so
-  // the trailer waits behind a full output buffer.
+  // the trailer waits behind a full output buffer. A trailer hold lowers
+  // tready once only the trailer is left and keeps it low for hold_length
+  // cycles from the first cycle in which the trailer is offered.
+  bit trailer_hold;
+  bit trailer_hold_random;
+  bit hold_active;
+  int hold_length;
+  int hold_offer_cycle;
+
+  initial begin
+    trailer_hold        = 1'b0;
+    trailer_hold_random = 1'b0;
+    hold_active         = 1'b0;
+    hold_length         = 0;
+    hold_offer_cycle    = -1;
+  end
+
   always @(posedge clk) begin
     if (sink_enable && m_axis_tile_tvalid && m_axis_tile_tready) begin
       take_output(m_axis_tile_tdata, m_axis_tile_tlast);
       if (trailer_pause && output_active && output_line == output_end - 3)
         pause_left = 16;
+      if (trailer_hold && output_active && output_line == output_end - 1 && leaver_pool.size() == 0) begin
+        hold_active      = 1'b1;
+        hold_offer_cycle = -1;
+        hold_length      = trailer_hold_random ? random_below(TRAILER_HOLD) : TRAILER_HOLD;
+      end
     end else if (pause_left > 0) begin
       pause_left--;
     end
-    m_axis_tile_tready <= sink_enable && !sink_hold && pause_left == 0 && !(sink_stall && chance(out_stall));
+
+    if (hold_active && hold_offer_cycle < 0 && m_axis_tile_tvalid && m_axis_tile_tlast)
+      hold_offer_cycle = clk_cycle;
+    if (hold_active && hold_offer_cycle >= 0 && clk_cycle - hold_offer_cycle >= hold_length - 1)
+      hold_active = 1'b0;
+    m_axis_tile_tready <= sink_enable && !sink_hold && !hold_active && pause_left == 0 &&
+                          !(sink_stall && chance(out_stall));
   end
+
+  // The trailer is offered and held at the port
+  function automatic bit trailer_waiting();
+    return hold_active && hold_offer_cycle >= 0 && m_axis_tile_tvalid && m_axis_tile_tlast;
+  endfunction
 
   // Forget every tile in flight after a reset of clk
   task automatic restart_streams();
@@ -758,6 +852,34 @@ module dog_tb;
                 $sformatf("read %02x (%s)", address, what));
   endtask
 
+  // A read whose value is returned. The data bytes sent are all ones, which
+  // no register of this bench's runs can hold, so a reply that leaves them
+  // in place is seen.
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] value, input string what);
+    int          first_edge;
+    logic [55:0] received;
+    if (ring_out_queue.size() != 0)
+      fail($sformatf("ring read %02x (%s): %0d bytes came out with no packet sent", address, what,
+                     ring_out_queue.size()));
+    ring_send(packet_of(NODE, CMD_READ, address, 32'hFFFF_FFFF), 7, first_edge);
+    while (ring_cycle < first_edge + 10)
+      @(posedge ring_clk);
+    if (ring_out_queue.size() != 7)
+      fail($sformatf("ring read %02x (%s): %0d bytes out, expected 7", address, what, ring_out_queue.size()));
+    for (int i = 0; i < 7; i++) begin
+      ring_byte_t out;
+      out = ring_out_queue.pop_front();
+      if (out.cycle != first_edge + 1 + i)
+        fail($sformatf("ring read %02x (%s): byte %0d came out in ring cycle %0d, expected %0d", address, what,
+                       i, out.cycle, first_edge + 1 + i));
+      received[8 * i +: 8] = out.data;
+    end
+    if (received[23:0] != {address, REPLY_READ, NODE})
+      fail($sformatf("ring read %02x (%s): reply header %06x, expected %06x", address, what, received[23:0],
+                     {address, REPLY_READ, NODE}));
+    value = received[55:24];
+  endtask
+
   // A commit whose reply is not awaited; returns at the edge that samples its last byte
   task automatic ring_commit_unchecked(input logic [31:0] value);
     int first_edge;
@@ -841,7 +963,8 @@ module dog_tb;
     for (int j = 0; j < tile_count; j++)
       queue_tile(j);
     release_tiles(send_list.size());
-    wait_tiles(first + tile_count, what);
+    for (int j = 1; j <= tile_count; j++)
+      wait_tiles(first + j, what);
     check_status(what);
   endtask
 
@@ -1214,38 +1337,192 @@ module dog_tb;
     check_status("reset_both, end of the chain");
   endtask
 
+  // Back-to-back tiles at the slowest distributions known
+  task automatic test_tile_time();
+    int largest;
+    int at;
+    configure_case();
+    run_case_tiles("tile_time");
+    report_rates();
+    if (trailer_cycle.size() < 2)
+      fail("tile_time needs at least two tiles for its figure");
+    largest = 0;
+    at = 0;
+    for (int i = 1; i < trailer_cycle.size(); i++) begin
+      $display("tile_time: %0d cycles from the trailer of tile %0d to that of tile %0d",
+               trailer_cycle[i] - trailer_cycle[i - 1], i - 1, i);
+      if (trailer_cycle[i] - trailer_cycle[i - 1] > largest) begin
+        largest = trailer_cycle[i] - trailer_cycle[i - 1];
+        at = i;
+      end
+    end
+    $display("tile_time: largest interval %0d cycles, limit %0d", largest, TILE_CYCLES_LIMIT);
+    if (largest > TILE_CYCLES_LIMIT)
+      fail($sformatf("tile_time: %0d cycles between the trailers of tiles %0d and %0d, expected at most %0d at one lane",
+                     largest, at - 1, at, TILE_CYCLES_LIMIT));
+  endtask
+
+  // The 13 cycles added, one round trip to stripe 3, allow for first flits
+  // that wait on RESAMPLE rather than on credits.
+  function automatic int particle_section_limit(input int stripe);
+    int cycles;
+    cycles = (PARTICLE_FLITS * (7 + 2 * stripe) + CHANNEL_CREDITS - 1) / CHANNEL_CREDITS;
+    if (cycles < PARTICLE_FLITS)
+      cycles = PARTICLE_FLITS;
+    return cycles + 13;
+  endfunction
+
+  // Tile j of the credits case holds its 1,024 particles in stripe
+  // (j + 3) mod 4 alone, so each particle section runs on that stripe's
+  // down and up channels only.
+  task automatic credit_round(input string what);
+    for (int j = 0; j < tile_count; j++) begin
+      int stripe;
+      int limit;
+      stripe = (j + 3) % 4;
+      limit  = particle_section_limit(stripe);
+      queue_tile(j);
+      release_tiles(send_list.size());
+      wait_tiles(tiles_queued, what);
+      $display("credits %s: stripe %0d, particle beats 2 to 256 over %0d cycles in and %0d out, limit %0d", what, stripe,
+               input_particle_span[$], output_particle_span[$], limit);
+      if (input_particle_count[$] != 256 || output_particle_count[$] != 256)
+        fail($sformatf("credits %s: stripe %0d moved %0d particle beats in and %0d out, expected 256 each", what,
+                       stripe, input_particle_count[$], output_particle_count[$]));
+      if (input_particle_span[$] > limit)
+        fail($sformatf("credits %s: particle beats 2 to 256 of stripe %0d took %0d cycles at the input, expected at most %0d",
+                       what, stripe, input_particle_span[$], limit));
+      if (output_particle_span[$] > limit)
+        fail($sformatf("credits %s: particle beats 2 to 256 of stripe %0d took %0d cycles at the output, expected at most %0d",
+                       what, stripe, output_particle_span[$], limit));
+    end
+    check_status(what);
+  endtask
+
+  task automatic test_credits();
+    configure_case();
+    credit_round("after both resets");
+    clk_reset_pulse(RST_CYCLES + 1);
+    wait_tile_ready("credits, rst_n alone");
+    credit_round("after rst_n alone");
+  endtask
+
+  task automatic status_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    string       name;
+    name = address == REG_TILES ? "TILES" : "LAST";
+    ring_read(address, value, what);
+    $display("status: %s reads %08x %s", name, value, what);
+    if (value !== expected)
+      fail($sformatf("status: %s read %08x %s, expected %08x", name, value, what, expected));
+  endtask
+
+  bit polling;
+  int status_reads;
+  int held_reads;
+
+  // TILES may count only the trailers that have moved by the end of a read.
+  task automatic poll_tiles(input int base);
+    logic [31:0] value;
+    int          moved;
+    bit          held;
+    status_reads = 0;
+    held_reads   = 0;
+    while (polling) begin
+      moved = tiles_done;
+      held  = trailer_waiting();
+      ring_read(REG_TILES, value, "under output stalls");
+      status_reads++;
+      if (held && trailer_waiting() && tiles_done == moved)
+        held_reads++;
+      if (value[31:16] != 16'd0 || int'(value[15:0]) > tiles_done - base)
+        fail($sformatf("status: TILES read %08x after %0d trailers had moved, expected at most %0d tiles and no framing error",
+                       value, tiles_done - base, tiles_done - base));
+    end
+    $display("status: %0d reads of TILES, %0d of them while a trailer was held", status_reads, held_reads);
+  endtask
+
+  task automatic test_status();
+    int start;
+    int base;
+    configure_case();
+
+    // Tile 0 with its trailer held, then aborted by rst_n
+    trailer_hold = 1'b1;
+    queue_tile(0);
+    release_tiles(1);
+    start = clk_cycle;
+    while (!trailer_waiting()) begin
+      @(posedge clk);
+      if (clk_cycle - start > TILE_TIMEOUT)
+        fail($sformatf("status: the trailer of tile 0 was not offered within %0d cycles", TILE_TIMEOUT));
+    end
+    $display("status: trailer first offered in cycle %0d", hold_offer_cycle);
+    repeat (TRANSFER_WAIT) @(posedge ring_clk);
+    status_expect(REG_TILES, 32'd0, "while the trailer is held");
+    status_expect(REG_LAST, 32'd0, "while the trailer is held");
+    if (!trailer_waiting())
+      fail($sformatf("status: the trailer offered in cycle %0d was gone by cycle %0d, expected it held for %0d cycles",
+                     hold_offer_cycle, clk_cycle, TRAILER_HOLD));
+    clk_reset_pulse(RST_CYCLES + 1);
+    repeat (TRANSFER_WAIT) @(posedge ring_clk);
+    status_expect(REG_TILES, 32'd0, "after rst_n aborted the held tile");
+    status_expect(REG_LAST, 32'd0, "after rst_n aborted the held tile");
+    if (tiles_done != 0)
+      fail($sformatf("status: %0d trailers moved while tready was held low, expected none", tiles_done));
+    while (hold_active)
+      @(posedge clk);
+    wait_tile_ready("status, rst_n alone");
+
+    // Every tile back to back under output stalls and trailer holds of
+    // random length, with TILES read all the while
+    trailer_hold_random = 1'b1;
+    sink_stall          = 1'b1;
+    out_stall           = 50;
+    base = tiles_done;
+    for (int j = 0; j < tile_count; j++)
+      queue_tile(j);
+    release_tiles(send_list.size());
+    polling = 1'b1;
+    fork
+      begin
+        for (int j = 1; j <= tile_count; j++)
+          wait_tiles(base + j, "status, output stalls");
+        polling = 1'b0;
+      end
+      poll_tiles(base);
+    join
+    if (held_reads < 2)
+      fail($sformatf("status: %0d reads of TILES fell while a trailer was held, expected at least 2", held_reads));
+    trailer_hold = 1'b0;
+    sink_stall   = 1'b0;
+    check_status("status, output stalls");
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
 
-  initial begin
-    failed          = 1'b0;
-    rst_n           = 1'b0;
-    ring_rst_n      = 1'b0;
-    scan_en         = 1'b0;
-    test_mode       = 1'b0;
-    scan_in         = '0;
-    test_name       = "workload";
-    cases_dir       = "tests/cases";
-    seed            = 1;
-    tile_limit      = 0;
-    landings        = 24;
-    watchdog_cycles = 400000;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", cases_dir));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("tiles=%d", tile_limit));
-    void'($value$plusargs("landings=%d", landings));
-    void'($value$plusargs("watchdog=%d", watchdog_cycles));
-    period_ns = 0.9375;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    random_state = 32'h9E37_79B9 ^ 32'(seed);
-    if (random_state == 0)
-      random_state = 1;
+  // A run may hold several tests, as in +test=zero,births, so that every
+  // test fits in the twelve runs that sign-off allows.
+  string test_list;
+  string run_tests [$];
 
-    // Case and stalls of each test
-    in_stall  = 0;
-    out_stall = 0;
+  function automatic void split_tests(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        run_tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // Case and stalls of the test, then the run's own settings
+  task automatic select_test();
+    in_stall   = 0;
+    out_stall  = 0;
+    tile_limit = 0;
     case (test_name)
       "workload":    case_name = "workload";
       "stalls":      begin case_name = "workload";    in_stall = 25; out_stall = 50; end
@@ -1259,8 +1536,12 @@ module dog_tb;
       "reset_clk":   case_name = "workload";
       "reset_ring":  case_name = "births";
       "reset_both":  case_name = "births";
+      "tile_time":   case_name = "tile_time";
+      "credits":     case_name = "credits";
+      "status":      case_name = "status";
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
+    void'($value$plusargs("tiles=%d", tile_limit));
     if (test_name == "stalls" && tile_limit == 0)
       tile_limit = 2;
     void'($value$plusargs("case=%s", case_name));
@@ -1268,12 +1549,47 @@ module dog_tb;
     void'($value$plusargs("out_stall=%d", out_stall));
     source_stall = in_stall > 0;
     sink_stall   = out_stall > 0;
-    $display("test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
-    load_case(case_name);
+  endtask
 
-    power_on_reset();
-    wait_tile_ready("power-on reset");
+  // Each later test of a run starts from both resets with the bench's
+  // counts cleared, as it would in a run of its own.
+  task automatic restart_run();
+    trailer_pause       = 1'b0;
+    trailer_hold        = 1'b0;
+    trailer_hold_random = 1'b0;
+    hold_active         = 1'b0;
+    sink_hold           = 1'b0;
+    ring_clock_held     = 1'b0;
+    both_reset_pulse();
+    ring_flush(4);
+    headers_accepted   = 0;
+    headers_queued     = 0;
+    tiles_done         = 0;
+    tiles_queued       = 0;
+    input_beats_taken  = 0;
+    output_beats_taken = 0;
+    last_trailer       = '0;
+    header_cycle.delete();
+    input_end_cycle.delete();
+    input_particle_span.delete();
+    input_particle_count.delete();
+    trailer_cycle.delete();
+    output_first_cycle.delete();
+    output_tile_beats.delete();
+    output_particle_span.delete();
+    output_particle_count.delete();
+    trailers.delete();
+  endtask
 
+  task automatic check_idle();
+    repeat (20) @(posedge clk);
+    if (expect_queue.size() != 0 || output_active)
+      fail("tiles still in flight at the end");
+    if (ring_out_queue.size() != 0)
+      fail($sformatf("%0d ring bytes came out with no packet sent", ring_out_queue.size()));
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload":   test_workload();
       "overflow":   test_overflow();
@@ -1281,17 +1597,56 @@ module dog_tb;
       "reset_clk":  test_reset_clk();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "tile_time":  test_tile_time();
+      "credits":    test_credits();
+      "status":     test_status();
       default:      test_case();
     endcase
-    if ($value$plusargs("also=%s", also_name))
-      test_also(also_name);
+    check_idle();
+  endtask
 
-    // Nothing left over
-    repeat (20) @(posedge clk);
-    if (expect_queue.size() != 0 || output_active)
-      fail("tiles still in flight at the end");
-    if (ring_out_queue.size() != 0)
-      fail($sformatf("%0d ring bytes came out with no packet sent", ring_out_queue.size()));
+  initial begin
+    failed          = 1'b0;
+    rst_n           = 1'b0;
+    ring_rst_n      = 1'b0;
+    scan_en         = 1'b0;
+    test_mode       = 1'b0;
+    scan_in         = '0;
+    test_list       = "workload";
+    cases_dir       = "tests/cases";
+    seed            = 1;
+    landings        = 24;
+    watchdog_cycles = 400000;
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("landings=%d", landings));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    period_ns = 0.9375;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    if (random_state == 0)
+      random_state = 1;
+    split_tests(test_list);
+
+    foreach (run_tests[i]) begin
+      test_name = run_tests[i];
+      select_test();
+      $display("test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
+      load_case(case_name);
+      if (i == 0) begin
+        power_on_reset();
+        wait_tile_ready("power-on reset");
+      end else begin
+        restart_run();
+        wait_tile_ready("both resets between tests");
+      end
+      run_test();
+    end
+    if ($value$plusargs("also=%s", also_name)) begin
+      test_also(also_name);
+      check_idle();
+    end
     $display("%0d tiles, %0d output beats checked in %0d cycles", tiles_done, output_beats_taken, clk_cycle);
     if (!failed)
       $display("BENCH PASS");

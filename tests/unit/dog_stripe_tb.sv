@@ -7,13 +7,15 @@ module dog_stripe_tb;
 
   import dog_pkg::*;
 
-  localparam int LANES      = 2;
-  localparam int STRIPE     = 1;
-  localparam int TILES      = 4;
-  localparam int SMALL      = 0;
-  localparam int FULL       = 1;
-  localparam int LEAVING    = 2;
-  localparam int WATCHDOG   = 60000;
+  localparam int LANES       = 2;
+  localparam int STRIPE      = 1;
+  localparam int TILES       = 4;
+  localparam int SMALL       = 0;
+  localparam int FULL        = 1;
+  localparam int LEAVING     = 2;
+  localparam int MIXED       = 3;
+  localparam int GROUP_SLOTS = 16 * LANES;
+  localparam int WATCHDOG    = 60000;
 
   // ==========================================================================
   // Partition under test
@@ -111,8 +113,9 @@ module dog_stripe_tb;
     .e_scan_in      (16'd0)
   );
 
-  int errors = 0;
-  int cycle  = 0;
+  int errors       = 0;
+  int cycle        = 0;
+  int current_tile = -1;
   bit stand_in;
   bit stall;
 
@@ -203,6 +206,9 @@ module dog_stripe_tb;
   logic [2:0]   down_kinds [$];
   logic [63:0]  expect_west [$];
   logic [63:0]  expect_east [$];
+  int           expect_west_slots [$];
+  int           expect_east_slots [$];
+  int           own_count;
   logic [63:0]  expect_leavers [$];
   logic [63:0]  expect_stayers [$];
   logic [31:0]  seed = 32'h1234_5678;
@@ -214,24 +220,64 @@ module dog_stripe_tb;
   logic [63:0]  expect_copy_b [int];
   int           expect_discarded;
 
+  // Immigrants of the current tile by link (0 west, 1 east) and group
+  logic [63:0]  neighbour_records [2][$];
+  int           neighbour_groups [2][$];
+  int           neighbour_group_count [2];
+
+  // One neighbour's flits. A group end rides with the group's last
+  // immigrant or goes alone with data 0, and the last group is closed by
+  // the final mark alone.
+  function automatic void send_groups(input int tile, input int link, input int counts [$],
+                                      input logic [63:0] final_data);
+    logic [63:0] record;
+    logic [65:0] flit;
+    int          number;
+    bit          last;
+    number = 0;
+    neighbour_records[link].delete();
+    neighbour_groups[link].delete();
+    neighbour_group_count[link] = counts.size();
+    for (int g = 0; g < counts.size(); g++) begin
+      last = g == counts.size() - 1;
+      for (int k = 0; k < counts[g]; k++) begin
+        if (link == 0) begin
+          record = particle(4200 + 37 * number + tile, 100 + 13 * number + tile, 5, 0, 11 + number);
+        end else begin
+          record = particle(8000 - 41 * number - tile, 300 + 17 * number + tile, -5, 0, 500 + number);
+        end
+        neighbour_records[link].push_back(record);
+        neighbour_groups[link].push_back(g);
+        flit = {1'b1, !last && k == counts[g] - 1, record};
+        if (link == 0) west_send.push_back(flit);
+        else east_send.push_back(flit);
+        number++;
+      end
+      if (last || counts[g] == 0) begin
+        flit = {1'b0, 1'b1, last ? final_data : 64'd0};
+        if (link == 0) west_send.push_back(flit);
+        else east_send.push_back(flit);
+      end
+    end
+  endfunction
+
   function automatic void build_tile(input int tile, input int shape);
     logic [127:0] flit;
     logic [31:0]  state [LANES];
     logic [63:0]  predicted;
     logic [63:0]  particles [$];
-    logic [65:0]  west_queue [$];
-    logic [65:0]  east_queue [$];
-    logic [65:0]  arrival;
     logic [63:0]  immigrants [$];
-    bit           west_open;
-    bit           east_open;
-    bit           east_turn;
+    int           west_counts [$];
+    int           east_counts [$];
+    logic [63:0]  east_final;
     int           route;
     int           slot;
     int           kept;
 
     // A small tile routes every way. A full one keeps its particles, so that
-    // immigrants overflow, and a leaving one sends the whole stripe east.
+    // immigrants overflow, and a leaving one sends the whole stripe east. A
+    // mixed one spans four groups, the second without west emigrants and the
+    // third without east ones.
     if (shape == FULL) begin
       pos_shift = 15;
       for (int i = 0; i < 1022; i++) begin
@@ -241,6 +287,19 @@ module dog_stripe_tb;
       pos_shift = 15;
       for (int i = 0; i < 1024; i++) begin
         particles.push_back(particle(8100 + i % 50, 200 + (i * 53) % 7700, 200, 0, 1 + i % 4000));
+      end
+    end else if (shape == MIXED) begin
+      pos_shift = 4;
+      for (int i = 0; i < 3 * GROUP_SLOTS + 4; i++) begin
+        if (i % 7 == 2 && i / GROUP_SLOTS != 1) begin
+          particles.push_back(particle(2000 + i, 500 + (40 * i) % 7000, 0, 0, 50 + i));
+        end else if (i % 5 == 3 && i / GROUP_SLOTS != 2) begin
+          particles.push_back(particle(10000 + i, 600 + (40 * i) % 7000, 0, 0, 50 + i));
+        end else if (i % 11 == 0) begin
+          particles.push_back(particle(14000 + i, 700 + (40 * i) % 7000, 0, 0, 50 + i));
+        end else begin
+          particles.push_back(particle(4500 + (30 * i) % 3500, 500 + (40 * i) % 7000, 0, 0, 50 + i));
+        end
       end
     end else begin
       pos_shift = 4;
@@ -269,7 +328,7 @@ module dog_stripe_tb;
     // Particle pairs, the small tile with padding records
     if (shape != SMALL) begin
       for (int i = 0; i < particles.size(); i += 2) begin
-        down_flits.push_back({particles[i + 1], particles[i]});
+        down_flits.push_back({i + 1 < particles.size() ? particles[i + 1] : 64'd0, particles[i]});
         down_kinds.push_back(KIND_PARTICLE);
       end
     end else begin
@@ -294,6 +353,7 @@ module dog_stripe_tb;
     end
 
     // Own particles
+    own_count = particles.size();
     expect_copy_b.delete();
     for (int l = 0; l < LANES; l++) begin
       state[l] = seed ^ (32'(tile) << 16) ^ (32'(STRIPE) << 8) ^ 32'(l);
@@ -306,40 +366,52 @@ module dog_stripe_tb;
           expect_copy_b[expect_stayers.size()] = predicted;
           expect_stayers.push_back(predicted);
         end
-        1: expect_west.push_back(predicted);
-        2: expect_east.push_back(predicted);
+        1: begin
+          expect_west.push_back(predicted);
+          expect_west_slots.push_back(slot);
+        end
+        2: begin
+          expect_east.push_back(predicted);
+          expect_east_slots.push_back(slot);
+        end
         default: expect_leavers.push_back(predicted);
       endcase
     end
 
-    // Immigrants: two from the west, the second with the mark, and two
-    // from the east, which sends a mark of its own in the small tile.
-    west_queue.push_back({1'b1, 1'b0, particle(4200, 100 + tile, 5, 0, 11)});
-    west_queue.push_back({1'b1, 1'b1, particle(4300, 200 + tile, 5, 0, 12)});
-    east_queue.push_back({1'b1, 1'b0, particle(8000, 300 + tile, -5, 0, 13)});
-    if (shape != SMALL) begin
-      east_queue.push_back({1'b1, 1'b1, particle(8001, 400 + tile, -5, 0, 14)});
-    end else begin
-      east_queue.push_back({1'b0, 1'b1, 64'd0});
-    end
-    foreach (west_queue[i]) west_send.push_back(west_queue[i]);
-    foreach (east_queue[i]) east_send.push_back(east_queue[i]);
-
-    // Alternation west, east, west, a link leaving it after its mark
-    west_open = 1'b1;
-    east_open = 1'b1;
-    east_turn = 1'b0;
-    while (west_open || east_open) begin
-      if (west_open && (!east_turn || !east_open)) begin
-        arrival   = west_queue.pop_front();
-        west_open = !arrival[64];
-        east_turn = 1'b1;
-      end else begin
-        arrival   = east_queue.pop_front();
-        east_open = !arrival[64];
-        east_turn = 1'b0;
+    // Immigrants per group of each neighbour. Empty groups and group ends
+    // riding with an immigrant occur on both links, and the east final mark
+    // of the mixed tile has bits set beside bit 0.
+    east_final = 64'd1;
+    case (shape)
+      SMALL: begin
+        west_counts = '{2, 0, 1};
+        east_counts = '{1, 2};
       end
-      if (arrival[65]) immigrants.push_back(arrival[63:0]);
+      FULL: begin
+        west_counts = '{1, 2};
+        east_counts = '{0, 1};
+      end
+      MIXED: begin
+        west_counts = '{0};
+        east_counts = '{0, 3, 1};
+        east_final  = 64'hA5A5_0000_0000_0001;
+      end
+      default: begin
+        west_counts = '{3, 0, 2};
+        east_counts = '{1, 0, 0, 2};
+      end
+    endcase
+    send_groups(tile, 0, west_counts, 64'd1);
+    send_groups(tile, 1, east_counts, east_final);
+
+    // Group g of the west link, then group g of the east link, a link
+    // leaving the alternation after its last group
+    for (int g = 0; g < neighbour_group_count[0] || g < neighbour_group_count[1]; g++) begin
+      for (int link = 0; link < 2; link++) begin
+        foreach (neighbour_records[link][i]) begin
+          if (neighbour_groups[link][i] == g) immigrants.push_back(neighbour_records[link][i]);
+        end
+      end
     end
     kept = immigrants.size();
     if (kept > 1024 - expect_stayers.size()) kept = 1024 - expect_stayers.size();
@@ -544,19 +616,63 @@ module dog_stripe_tb;
     end
   endfunction
 
+  function automatic bit is_final(input logic [65:0] flit);
+    return !flit[65] && flit[64] && flit[0];
+  endfunction
+
+  function automatic bit final_seen(input logic [65:0] seen [$]);
+    foreach (seen[i]) begin
+      if (is_final(seen[i])) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Emigrants in read order, a group end after every group of GROUP_SLOTS
+  // slots but the last, riding with the group's last emigrant if there is
+  // one, and the final mark alone. Only bit 0 of the final mark's data is
+  // defined.
   function automatic void check_link(input int tile, input string name, input logic [65:0] seen [$],
-                                     input logic [63:0] expected [$]);
+                                     input logic [63:0] records [$], input int slots [$], input int count);
     logic [65:0] flits [$];
-    foreach (expected[i]) flits.push_back({1'b1, i == expected.size() - 1, expected[i]});
-    if (expected.size() == 0) flits.push_back({1'b0, 1'b1, 64'd0});
-    if (seen.size() != flits.size()) begin
-      fail($sformatf("tile %0d: %0d flits %s, expected %0d", tile, seen.size(), name, flits.size()));
-    end else begin
-      foreach (seen[i]) begin
-        if (seen[i] != flits[i]) begin
-          fail($sformatf("tile %0d: %s flit %0d is %h, expected %h", tile, name, i, seen[i], flits[i]));
-        end
+    int          groups;
+    int          first;
+    int          wrong;
+    bit          same;
+
+    groups = (count + GROUP_SLOTS - 1) / GROUP_SLOTS;
+    if (groups < 1) groups = 1;
+    for (int g = 0; g < groups; g++) begin
+      first = flits.size();
+      foreach (records[i]) begin
+        if (slots[i] / GROUP_SLOTS == g) flits.push_back({1'b1, 1'b0, records[i]});
       end
+      if (g == groups - 1) begin
+        flits.push_back({1'b0, 1'b1, 64'd1});
+      end else if (flits.size() > first) begin
+        flits[flits.size() - 1][64] = 1'b1;
+      end else begin
+        flits.push_back({1'b0, 1'b1, 64'd0});
+      end
+    end
+
+    wrong = 0;
+    for (int i = 0; i < seen.size() && i < flits.size(); i++) begin
+      same = i == flits.size() - 1 ? is_final(seen[i]) : seen[i] == flits[i];
+      if (!same) begin
+        if (wrong == 0) begin
+          fail($sformatf("tile %0d: %s flit %0d is {valid %b, mark %b, data %h}, expected {valid %b, mark %b, data %h}",
+                         tile, name, i, seen[i][65], seen[i][64], seen[i][63:0], flits[i][65], flits[i][64],
+                         flits[i][63:0]));
+        end
+        wrong++;
+      end
+    end
+    if (wrong > 1) begin
+      fail($sformatf("tile %0d: %0d %s flits differ in all", tile, wrong, name));
+    end
+    if (seen.size() != flits.size()) begin
+      fail($sformatf("tile %0d: %0d flits %s in %0d groups, expected %0d", tile, seen.size(), name, groups,
+                     flits.size()));
     end
   endfunction
 
@@ -592,23 +708,34 @@ module dog_stripe_tb;
     end
 
     for (int tile = 0; tile < TILES; tile++) begin
+      current_tile = tile;
       expect_west.delete();
       expect_east.delete();
+      expect_west_slots.delete();
+      expect_east_slots.delete();
       expect_leavers.delete();
       expect_stayers.delete();
       west_seen.delete();
       east_seen.delete();
       up_flits.delete();
       up_kinds.delete();
-      build_tile(tile, tile == 1 ? FULL : (tile == 3 ? LEAVING : SMALL));
+      build_tile(tile, tile == 0 ? SMALL : (tile == 1 ? FULL : (tile == 2 ? MIXED : LEAVING)));
 
-      // In the big tile the immigrants arrive only after the own marks, when
-      // the stayers have reached their last slot.
+      // In the full tile the immigrants arrive only after the own final
+      // marks, when the stayers have reached their last slot. The links open
+      // anyway after a while, so that a missing final mark does not stop the
+      // run.
       if (tile == 1) begin
         links_open = 1'b0;
         fork
           begin
-            wait (west_seen.size() != 0 && east_seen.size() != 0);
+            for (int wait_cycles = 0; !(final_seen(west_seen) && final_seen(east_seen)); wait_cycles++) begin
+              if (wait_cycles == 5000) begin
+                fail("tile 1: no final mark from the partition on both links");
+                break;
+              end
+              @(posedge clk);
+            end
             links_open = 1'b1;
           end
         join_none
@@ -690,9 +817,9 @@ module dog_stripe_tb;
         fail($sformatf("tile %0d: %0d up flits, expected %0d", tile, up_flits.size(), index));
       end
 
-      // Emigrants carry the mark on the last one, or it goes alone.
-      check_link(tile, "west", west_seen, expect_west);
-      check_link(tile, "east", east_seen, expect_east);
+      // Emigrants by group on each link
+      check_link(tile, "west", west_seen, expect_west, expect_west_slots, own_count);
+      check_link(tile, "east", east_seen, expect_east, expect_east_slots, own_count);
       $display("tile %0d: %0d up flits, %0d leavers, %0d west, %0d east, %0d drawn, %0d discarded, PREDICT %0d cycles",
                tile, up_flits.size(), leavers.size(), west_seen.size(), east_seen.size(), drawn, discarded,
                predict_cycles);
@@ -720,7 +847,7 @@ module dog_stripe_tb;
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle == WATCHDOG) begin
-      $display("BENCH FAIL watchdog");
+      $display("BENCH FAIL watchdog in tile %0d", current_tile);
       $finish;
     end
   end
