@@ -230,11 +230,18 @@ alternation order at slots 1,023 downward, whatever the timing. The
 discarded immigrants are counted in the tile's trailer.
 
 When the stripe's own particles are all routed and sent, it sends its final
-mark on each exchange link and a mark up its channel. Once its own particles
-are all routed and written, a final mark has left the receive FIFO of each
-link that exists and every immigrant is stored, the kept immigrants are counted
-in one pass that reads their slots of copy B
-and increments their cells' counters, ``LANES`` a cycle. PREDICT then ends.
+mark on each exchange link and a mark up its channel.
+
+The kept immigrants are counted by a pass that reads their slots of copy B
+from slot 1,023 downward and increments their cells' counters, ``LANES`` a
+cycle. The pass counts an immigrant once it is stored and its slot lies
+above every slot that the stayers can still reach, taking each particle
+not yet routed as a stayer, so that no counted immigrant is replaced
+later. The pass so runs beside routing and reception, and gives way to a
+stayer at the counter and to a write on the same bank of copy B. PREDICT
+ends once the own particles are all routed and written, a final mark has
+left the receive FIFO of each link that exists, and every kept immigrant
+is counted.
 
 3.4 Counter read-increment-write
 --------------------------------

@@ -544,7 +544,6 @@ module dog_predict
 
   logic [10:0] stayers_q;
   logic        stayer_take;
-  logic        count_pass_q;
   logic        port_ready;
 
   assign stayer_take   = stayer_pending != '0 && port_ready;
@@ -654,6 +653,14 @@ module dog_predict
   // ==========================================================================
 
   logic [10:0]            kept_q;
+  logic [10:0]            kept;
+  logic [10:0]            left_q;
+  logic [11:0]            written_q;
+  logic [11:0]            bound_sum;
+  logic [11:0]            safe;
+  logic [11:0]            pass_limit_q;
+  logic [3:0]             write_banks;
+  logic                   pass_clash;
   logic [10:0]            count_slot_q;
   logic [2:0]             count_reserved_q;
   logic                   count_issue;
@@ -664,6 +671,23 @@ module dog_predict
   logic [3:0]       read_valid;
   logic [3:0][7:0]  request_addr;
   logic [3:0][63:0] request_wdata;
+
+  always_comb begin
+    logic [10:0] slot;
+    logic [2:0]  rank;
+    write_banks = '0;
+    rank        = '0;
+    for (int l = 0; l < LANES; l++) begin
+      slot = stayers_q + 11'(rank);
+      if (stayer_accept[l]) begin
+        write_banks[slot[1:0]] = 1'b1;
+        rank                   = rank + 1'b1;
+      end
+    end
+    if (arrival_write) begin
+      write_banks[arrival_slot_q[1:0]] = 1'b1;
+    end
+  end
 
   always_comb begin
     logic [10:0] slot;
@@ -717,9 +741,11 @@ module dog_predict
   // Immigrant count pass
   // ==========================================================================
 
-  // Kept immigrants lie at slots 1,023 downward and are counted only once
-  // no stayer can overwrite them.
-  logic                   count_pass_ready;
+  // Kept immigrants lie at slots 1,023 downward. An entry is counted once
+  // it is written and lies below every slot that the stayers can still
+  // reach, counting each particle not yet routed as a stayer, so the pass
+  // runs beside routing and reception. Stayers and writes go first where
+  // they meet the pass on the counter port or a bank.
   logic [3:0]             count_return_valid_q;
   logic [3:0][LANES-1:0]  count_return_lanes_q;
   logic [3:0][1:0]        count_return_bank_q;
@@ -732,19 +758,30 @@ module dog_predict
   logic                   count_head_valid;
   logic [11:0]            room;
 
-  assign count_pass_ready = own_done && receive_done && !arrival_valid_q;
-  assign room             = 12'd1024 - 12'(stayers_q);
+  assign room      = 12'd1024 - 12'(stayers_q);
+  assign kept      = (immigrants_q < room) ? immigrants_q[10:0] : room[10:0];
+  assign bound_sum = 12'(stayers_q) + 12'(total_q) - 12'(left_q);
+  assign safe      = (bound_sum >= 12'd1024) ? '0 : 12'd1024 - bound_sum;
 
   always_comb begin
     logic [10:0] entry;
+    logic [10:0] slot;
     count_lanes = '0;
+    pass_clash  = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       entry = count_slot_q + 11'(l);
-      count_lanes[l] = entry < kept_q;
+      slot  = ~entry;
+      if (12'(entry) < pass_limit_q) begin
+        count_lanes[l] = 1'b1;
+        if (write_banks[slot[1:0]]) begin
+          pass_clash = 1'b1;
+        end
+      end
     end
   end
 
-  assign count_issue = count_pass_q && count_slot_q < kept_q && count_reserved_q != 3'(COUNT_DEPTH);
+  assign count_issue = busy && 12'(count_slot_q) < pass_limit_q && count_reserved_q != 3'(COUNT_DEPTH)
+                       && !pass_clash;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -775,7 +812,7 @@ module dog_predict
   end
 
   assign count_head_valid = count_queue_fill_q != '0;
-  assign count_pop        = count_head_valid && port_ready;
+  assign count_pop        = count_head_valid && port_ready && !stayer_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -819,12 +856,12 @@ module dog_predict
   assign port_advance = !port_valid_q || count_ready;
 
   always_comb begin
-    if (count_pass_q) begin
-      push_lanes = count_queue_lanes[count_queue_read_q];
-      push_cells = count_queue_cells[count_queue_read_q];
-    end else begin
+    if (stayer_take) begin
       push_lanes = stayer_pending;
       push_cells = route_cell;
+    end else begin
+      push_lanes = count_queue_lanes[count_queue_read_q];
+      push_cells = count_queue_cells[count_queue_read_q];
     end
   end
 
@@ -863,7 +900,8 @@ module dog_predict
 
   logic finished;
 
-  assign finished = count_pass_q && count_slot_q >= kept_q && count_reserved_q == '0
+  assign finished = own_done && receive_done && !arrival_valid_q
+                    && count_slot_q >= kept && count_reserved_q == '0
                     && !port_valid_q && !spare_valid_q
                     && up_mark_sent_q
                     && (west_mark_sent_q || !west_exists)
@@ -876,16 +914,20 @@ module dog_predict
       read_slot_q  <= '0;
       stayers_q    <= '0;
       kept_q       <= '0;
+      left_q       <= '0;
+      written_q    <= '0;
+      pass_limit_q <= '0;
       count_slot_q <= '0;
-      count_pass_q <= 1'b0;
     end else if (start) begin
       busy         <= 1'b1;
       total_q      <= particle_count;
       read_slot_q  <= '0;
       stayers_q    <= '0;
       kept_q       <= '0;
+      left_q       <= '0;
+      written_q    <= '0;
+      pass_limit_q <= '0;
       count_slot_q <= '0;
-      count_pass_q <= 1'b0;
     end else begin
       if (read_issue) begin
         read_slot_q <= read_slot_q + 11'(LANES);
@@ -893,9 +935,15 @@ module dog_predict
       if (stayer_take) begin
         stayers_q <= stayers_q + 11'(stayer_number);
       end
-      if (busy && !count_pass_q && count_pass_ready) begin
-        count_pass_q <= 1'b1;
-        kept_q       <= (12'(immigrants_q) < room) ? immigrants_q[10:0] : room[10:0];
+      if (pending_q != '0 && pending_next == '0) begin
+        left_q <= (route_next_q - 11'(LANES) > total_q) ? total_q : route_next_q - 11'(LANES);
+      end
+      if (arrival_valid_q && arrival_free) begin
+        written_q <= written_q + 1'b1;
+      end
+      if (busy) begin
+        kept_q       <= kept;
+        pass_limit_q <= (written_q < safe) ? written_q : safe;
       end
       if (count_issue) begin
         count_slot_q <= count_slot_q + 11'(LANES);
