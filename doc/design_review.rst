@@ -16,7 +16,10 @@ covers it. R1 to R11 came from the first review of the plan. R12 to R16
 came from a second reading of the plan and were fixed in the
 specification before the RTL was written, so no RTL ever held them. R17
 onwards came from the review of the late change in section 13 by a
-reviewer who had only the requirements and that section.
+reviewer who had only the requirements and that section. R26, R31 and R32
+were found by simulating the delivered design against the specification,
+and R27 to R30, R33 and R34 by a review of the rules changed for them,
+with only the requirements and the plan.
 
 The findings are listed in the table below. Bench runs are named by their
 plusargs (``test=...``), and the sections are those of the specification.
@@ -36,9 +39,9 @@ R3    an empty tile, all weights zero, full conflict: high     T = 0 gives zero 
 R4    an immigrant and a stayer in one cell: copy-B   medium   stayers from slot 0 up in read order, immigrants       ``test=stalls``, ``test=alternation``,
       order followed arrival time, so resampling               from slot 1,023 down in a fixed alternation (3.3)      the link model
       depended on stalls
-R5    the end-of-PREDICT mark waited on both          medium   the mark travels in order with the last emigrant,      the link model, ``test=alternation``
-      neighbours' marks, so neighbours waited for              PREDICT ends on marks received and own particles
-      each other forever                                       sent (3.3, 5.3)
+R5    the end-of-PREDICT mark waited on both          medium   the final mark travels in order after the last         the link model, ``test=alternation``
+      neighbours' marks, so neighbours waited for              emigrant; PREDICT ends on final marks received and
+      each other forever                                       own particles sent (3.3, 5.3)
 R6    a reset of ``clk`` alone lost the               high     whole set crosses on a commit by one handshake;        ``test=reset_clk``, ``test=reset_ring``,
       configuration; a reset of one side left a                the ``clk`` side requests it after its reset; each      ``test=reset_both``, ``test=ring``
       toggle half done; a write straddled a tile               reset clears both ends (6.3, 7.2)
@@ -99,6 +102,33 @@ R24   size and place of the change: no count against  low      logic per update 
                                                                (13.7)
 R25   "reset configuration (decay = 230,              low      "at the register reset values" (13.6)                  wording only, no test
       p_birth = 8)" used reset in a second sense
+R26   a stripe beside a link that carries nothing     high     exchange groups of 16 read cycles, taken group by      ``test=tile_time``, ``test=workload``
+      until its mark: the other neighbour's                    group, with group ends and a final mark (3.3, 5.3)     (tile 4), the link model
+      emigrants filled the FIFO and stalled its
+      PREDICT for the whole routing (9,636 to 9,886
+      cycles between trailers)
+R27   two full neighbours sending into one stripe:    medium   an immigrant is counted once no stayer can reach its   ``test=tile_time`` (two-sided tile)
+      the count pass of 1,024 cycles followed 2,048            slot, beside routing and reception (3.3)
+      cycles of routing (9,672 to 9,727 cycles)
+R28   group ends and final marks on the links of      medium   they go only on links that exist (3.3)                 every bench run (stripes 0 and 3 end
+      stripes 0 and 3 that do not exist would never                                                                   PREDICT)
+      leave
+R29   "discarded otherwise" depended on timing: an    low      d = I - min(I, 1,024 - S) (3.3)                        ``test=overflow``
+      immigrant that a stayer replaced was not
+      counted
+R30   the exchange round trip was given as 4 cycles,  low      7 cycles, under the 8 entries (5.3)                    wording only
+      against 7 counted as in 5.2
+R31   the first credit of every up channel reached a  high     the top's up receivers leave reset with                ``test=credits``
+      partition register still in reset, so 7 of 8             ``stripe_rst_n_q``; ``u_stripeK`` leaves reset K + 2
+      credits were left (943 cycles for 256 beats)             cycles after the rest of the top (5.2, 7.2)
+R32   TILES and LAST counted a trailer held at the    medium   the status follows the trailer's handshake at the      ``test=status``
+      port, and one that ``rst_n`` aborted                     port (6.3)
+R33   ``rst_n`` falling while a trailer moves or its  low      stated: such a status may be lost (interface           wording only
+      status is in flight: the ring sees it or not             reference, section 5)
+      by the phase of ``ring_clk``
+R34   a framing error in the next tile's header       low      stated, with LAST 31:16 as the sum of d_0 to d_3       wording only
+      joins the previous tile's status by the                  (interface reference, section 3)
+      output stalls, and LAST 31:16 was not defined
 ===== =============================================== ======== ====================================================== ==========================================
 
 2. Open points

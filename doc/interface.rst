@@ -108,7 +108,10 @@ Bits outside the listed fields read 0 and ignore writes. COMMIT reads 0.
 A write to a read-only register is ignored. Both counts of TILES wrap at
 65,536. TILES and LAST are updated once for each output trailer, a few
 ``ring_clk`` cycles after the trailer beat moves at the port, and read as
-one consistent set.
+one consistent set. LAST holds the trailer's leaver count L and the sum of
+its discards d_0 to d_3. The framing errors are counted as headers arrive,
+so a status can include an error in the header of a tile that follows its
+trailer.
 
 4. Configuration
 ================

@@ -208,7 +208,8 @@ The new record keeps the weight and holds x = X mod 16,384, y = Y mod
 The read order is divided into exchange groups of 16 read cycles, so group
 g holds slots 16 x ``LANES`` x g to 16 x ``LANES`` x (g + 1) - 1. On each link
 the sender closes every group with a group end, which travels with the
-group's last emigrant on that link or alone when the group has none. Its
+group's last emigrant on that link or alone when the group has none. Group
+ends and marks go only on links that exist. Its
 last group is closed by the final mark instead, so a sender of n particles
 sends max(1, ceil(n / (16 x ``LANES``))) groups on each link.
 
@@ -227,10 +228,11 @@ holds an immigrant replaces it, and a stayer wins a slot over an immigrant
 in the same cycle. With S stayers and I immigrants, copy B so ends with
 the stayers at slots 0 to S-1 and the first min(I, 1,024 - S) immigrants in
 alternation order at slots 1,023 downward, whatever the timing. The
-discarded immigrants are counted in the tile's trailer.
+tile's trailer counts d = I - min(I, 1,024 - S) discarded immigrants,
+those that a stayer replaced included.
 
 When the stripe's own particles are all routed and sent, it sends its final
-mark on each exchange link and a mark up its channel.
+mark on each exchange link that exists and a mark up its channel.
 
 The kept immigrants are counted by a pass that reads their slots of copy B
 from slot 1,023 downward and increments their cells' counters, ``LANES`` a
@@ -516,9 +518,10 @@ Networks"). Each direction carries ``data`` (64), ``valid``, ``mark`` and a
 returned ``credit``. A flit carries an emigrant (``valid``), a group end
 (``mark``, section 3.3) or both. A mark alone with data bit 0 set is the
 final mark, and a mark alone otherwise carries data 0. Every flit passes
-the receive FIFO in order. The FIFO has 8 entries against a
-round trip of 4 cycles (data register, pop to credit register, credit
-wire, the sender's counter), and grants its entries after reset as in
+the receive FIFO in order. The FIFO has 8 entries against a round trip of
+7 cycles (the sender's output register, the input register, the entry
+write, the pop, the credit count and credit register, and the sender's
+credit register and counter), and grants its entries after reset as in
 section 5.2. The receive path never waits on the send path, and a lane that
 waits for a credit holds no counter bank or copy-B slot. The links at the
 two ends of the row are tied idle by the top.
@@ -585,7 +588,7 @@ Address Name     Access  Reset        Fields
 0x0C    MOTION   RW      0x00000255   pos_shift 3:0, vel_shift 7:4, birth_shift 11:8
 0x10    MASS     RW      0x0000E608   p_birth 7:0, decay 15:8
 0x14    TILES    RO      0            tiles done 15:0, framing errors 31:16
-0x18    LAST     RO      0            leavers 15:0, discarded immigrants 31:16
+0x18    LAST     RO      0            leavers 15:0, discarded immigrants d_0 + ... + d_3 31:16
 ======= ======== ======= ============ =======================================
 
 6.3 Configuration commit and status
@@ -652,8 +655,10 @@ derives the budgets.
 synchronized in its own domain by two stages. Every other register resets
 synchronously, since the kit's scan flops have no asynchronous reset. The
 clock-gate wrapper opens while reset is asserted, so every register behind
-a gate sees the reset. Each partition registers its reset once and passes
-it east, so ``u_stripeK`` leaves reset K + 1 cycles after the top. A
+a gate sees the reset. The top passes its reset to the row through one
+register (``stripe_rst_n_q``), and each partition registers it once and
+passes it east, so ``u_stripeK`` leaves reset K + 2 cycles after the rest
+of the top. The top's up receivers leave reset with ``stripe_rst_n_q``. A
 partition's valid, mark and credit outputs are low from the second
 ``w_clk`` edge after ``w_rst_n`` falls.
 
@@ -990,6 +995,12 @@ tile_time      0    as workload tile 4
                     neighbour
                3    as tile 0, other draws
                4    as tile 0, other draws
+               5    stripe 0 full in its east column and stripe 2 full in its west
+                    column, each moving into one cell of stripe 1, which is empty and
+                    discards 1,024 of its 2,048 immigrants, stripe 3 full in one cell
+                    and staying
+               6    as tile 5, other draws, with stripe 3 moving whole into one cell
+                    of stripe 2
 credits        0    1,024 particles of weight 2,000 at rest in cell 0 of stripe 3,
                     every measurement and record 0
                1    the same in stripe 0

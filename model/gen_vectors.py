@@ -167,6 +167,33 @@ def chain_tile(rng):
     return tile
 
 
+def converging(tile, rng, column, row, vx, weights):
+    # Seven rows of one column aimed at one cell two columns on
+    for i in range(1024):
+        offset = i % 7 - 3
+        x, y = in_cell(rng, column, row + offset, margin=12)
+        tile.add(x, y, vx, -128 * offset, rng.randint(*weights))
+
+
+def two_sided_tile(rng, east_stays):
+    # Stripes 0 and 2 both send all of theirs into empty stripe 1, which
+    # keeps 1,024 of the 2,048 immigrants. Stripe 3 stays in one cell or
+    # moves whole into stripe 2.
+    tile = Tile()
+    converging(tile, rng, COLUMNS - 1, rng.randint(4, 59), 256, (1500, 4095))
+    converging(tile, rng, 2 * COLUMNS, rng.randint(4, 59), -256, (1500, 4095))
+    if east_stays:
+        column = 3 * COLUMNS + rng.randint(4, 27)
+        row = rng.randint(4, 59)
+        for _ in range(1024):
+            x, y = in_cell(rng, column, row, margin=12)
+            tile.add(x, y, 0, 0, rng.randint(1500, 4095))
+    else:
+        converging(tile, rng, 3 * COLUMNS, rng.randint(4, 59), -256, (1500, 4095))
+    light_cells(tile, rng)
+    return tile
+
+
 def check_crossing(result):
     stripes = result.stripes
     assert [s.loaded for s in stripes] == [0, 1024, 1024, 1024]
@@ -180,6 +207,19 @@ def check_chain(result):
     assert [s.immigrants for s in stripes] == [0, 1024, 1024, 1024]
     for k in range(1, STRIPES):
         assert sum(c.weight_sum > 0 for c in stripes[k].cells) == 1
+
+
+def check_two_sided(result, east_stays):
+    stripes = result.stripes
+    assert [s.loaded for s in stripes] == [1024, 0, 1024, 1024]
+    assert stripes[1].immigrants == 2048 and stripes[1].discarded == 1024
+    assert sum(c.weight_sum > 0 for c in stripes[1].cells) == 2
+    if east_stays:
+        assert [s.stayers for s in stripes] == [0, 0, 0, 1024]
+        assert stripes[2].immigrants == 0
+    else:
+        assert [s.stayers for s in stripes] == [0, 0, 0, 0]
+        assert stripes[2].immigrants == 1024 and stripes[2].discarded == 0
 
 
 # ----------------------------------------------------------------------------
@@ -497,6 +537,7 @@ def tile_time(rng, config, lanes):
     tiles = [crossing_tile(rng) for _ in range(2)]
     tiles.append(chain_tile(rng))
     tiles += [crossing_tile(rng) for _ in range(2)]
+    tiles += [two_sided_tile(rng, east_stays) for east_stays in (True, False)]
     return tiles
 
 
@@ -504,6 +545,8 @@ def check_tile_time(results):
     for t in (0, 1, 3, 4):
         check_crossing(results[t])
     check_chain(results[2])
+    check_two_sided(results[5], True)
+    check_two_sided(results[6], False)
 
 
 def credits(rng, config, lanes):
