@@ -85,14 +85,14 @@
       "+test=stalls +seed=1 +cases=build/eco/src/tests/cases",
       "+test=leavers,alternation +cases=build/eco/src/tests/cases",
       "+test=zero,births,exits +also=scale +cases=build/eco/src/tests/cases",
-      "+test=overflow +cases=build/eco/src/tests/cases",
+      "+test=overflow,conflict_threshold,conflict_cell,conflict_stripe +cases=build/eco/src/tests/cases",
       "+test=ring +cases=build/eco/src/tests/cases",
       "+test=reset_clk +cases=build/eco/src/tests/cases",
       "+test=reset_ring +cases=build/eco/src/tests/cases",
       "+test=reset_both +seed=3 +cases=build/eco/src/tests/cases",
-      "+test=conflict_threshold +cases=build/eco/src/tests/cases",
-      "+test=conflict_cell +cases=build/eco/src/tests/cases",
-      "+test=conflict_stripe +cases=build/eco/src/tests/cases"
+      "+test=tile_time +cases=build/eco/src/tests/cases",
+      "+test=credits +cases=build/eco/src/tests/cases",
+      "+test=status +seed=2 +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
