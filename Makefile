@@ -163,11 +163,6 @@ include tests/unit/unit.mk
 # checks. The first failure stops the run.
 signoff: stripe-build top-build signoff-stripe signoff-top eco-build signoff-eco-stripe signoff-eco-top own-checks handoff
 
-# The second route ECO routes again the two nets of run s14's one
-# sign-off routing violation, an M3 corner spacing between a wire of the
-# first route ECO and a held wire (run s15)
-STRIPE_SECOND_ROUTE_ECO_NETS ?= net6308 _016742_
-
 stripe-build:
 	$(MAKE) --no-print-directory stripe-synth
 	$(MAKE) --no-print-directory stripe-floorplan
@@ -177,7 +172,6 @@ stripe-build:
 	$(MAKE) --no-print-directory stripe-route
 	$(MAKE) --no-print-directory stripe-post-route
 	$(MAKE) --no-print-directory stripe-route-eco
-	$(MAKE) --no-print-directory stripe-route-eco ROUTE_ECO_EXTRA_NETS="$(STRIPE_SECOND_ROUTE_ECO_NETS)"
 	$(MAKE) --no-print-directory stripe-final
 
 # The top reads the routed partition's views, one session a corner

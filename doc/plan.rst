@@ -129,9 +129,10 @@ separate read and write ports, each with this timing.
 3.1 Phases
 ----------
 
-A partition takes each tile through the phases below, in order. The cycle
-counts are for ``LANES`` = 2 and the worst stripe of 1,024 particles at its
-worst distribution, measured by the sustained workload of section 11.
+A partition takes each tile through the phases below, in order. At one
+lane the sustained workload of section 11 takes at most 7,971 cycles
+between trailers, and the slowest distributions found (``test=tile_time``)
+8,684, against 9,500 (section 12.1).
 
 =========== ============================================================
 Phase       Work
@@ -1085,12 +1086,13 @@ partition alone and the ring stand beside it.
 
 Two Murphi models were checked before the RTL of the exchange link and of
 the counter pipeline was written: the link between three stripes with
-marks, the immigrant alternation, the overflow rule and the credit grant
-after reset, and one counter bank cycle by cycle with the three results in
-flight and merged increments. Both pass, and each fails on every fault
-planted in it. They fixed two rules now in section 3.3 and 5.2: the
-immigrant count pass waits until the stripe's own stayers are all written,
-and a credit granted after reset never reaches a stripe still in reset.
+group ends and final marks, the group alternation, the overflow rule, the
+count pass and the credit grant after reset, and one counter bank cycle by
+cycle with the three results in flight and merged increments. Both pass,
+and each fails on every fault planted in it. They fixed two rules now in
+section 3.3 and 5.2: the count pass counts an immigrant only once no
+stayer can reach its slot, and a credit granted after reset never reaches
+a stripe still in reset.
 What each model covers and leaves out is given in the document "Murphi
 models" beside them.
 
@@ -1117,7 +1119,8 @@ Dempster-Shafer dividers, the resampler's multipliers and the channel and
 exchange buffers are pipelined for the clock. A resampler that takes
 ``LANES`` + 1 entries a cycle and the timing fixes of run s3 then brought
 the partition to 77,251 cells (20,281 um2 including SRAM). At one lane the
-tile time of the sustained workload is about 8,940 cycles, against the
+tile time of the sustained workload is 7,971 cycles and the slowest
+distributions found take 8,684 (``test=tile_time``), against the
 specification's 9,500 for one lane and 8,000 for two.
 
 12.2 Outline
@@ -1278,11 +1281,14 @@ west inputs carry the hold delay that an eastbound crossing then needs.
 12.6 RTL freeze
 ---------------
 
-The RTL is frozen at commit d15d73f ("Partition discard count carries
-the full 12-bit field"), the last change that the runs called for: a
-stripe that discards 2,048 immigrants saturated its count at 2,047. From
-then on an RTL change needs a reason from a report, a review or a failing
-test.
+The RTL was first frozen at commit d15d73f ("Partition discard count
+carries the full 12-bit field"). From then on an RTL change needs a reason
+from a report, a review or a failing test. Three such changes followed,
+each with a bench run that fails without it: the exchange groups and the
+count pass beside routing (tile time, R26 and R27), the up receivers'
+reset (credits, R31) and the status on the trailer's handshake (R32), in
+commits de0e6b7 and 7901d42. The RTL of commit 7901d42 is the frozen
+design that the layout and the late change start from.
 
 At the freeze the outline is the one that 52% utilization of the
 partition gives (section 12.2). The placed partition fills 51.6% of its

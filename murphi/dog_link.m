@@ -5,13 +5,16 @@
 const
   STRIPES: 3;
   OWN: 2;
+  GROUP: 1;
   SLOTS: 3;
   DEPTH: 2;
   RESETS: 1;
 
   -- Planted faults, 0 for none: 1 FIFO one entry short, 2 alternation
-  -- keeps a marked link, 3 count pass before the own particles end,
-  -- 4 credit grant at reset release, 5 immigrant written over stayers
+  -- keeps a finished link, 3 count pass bound without the particles not
+  -- yet routed, 4 credit grant at reset release, 5 immigrant written over
+  -- stayers, 6 every group end taken as the final mark, 7 final mark on
+  -- the last emigrant
   FAULT: 0;
 
 type
@@ -23,16 +26,21 @@ type
   particle_t: 0..STRIPES*OWN;
   count_t: 0..DEPTH;
   immigrant_t: 0..2*OWN;
+  owed_t: 0..OWN;
 
+  -- final stands for data bit 0, so a mark is the final mark only when it
+  -- travels alone with final set, and a group end otherwise.
   flit_t: record
     particle: particle_t;
     mark: boolean;
+    final: boolean;
   end;
 
-  -- Link into a stripe from one side. The sender owns hold to heard, the
-  -- receiver owns granted to out, and returning is on the credit wire.
+  -- Link into a stripe from one side. The sender owns hold to heard, and
+  -- the receiver owns granted to out.
   link_t: record
     hold: particle_t;
+    owed: owed_t;
     marked: boolean;
     credits: count_t;
     heard: boolean;
@@ -40,18 +48,18 @@ type
     fifo: array [0..DEPTH-1] of flit_t;
     fifo_count: count_t;
     out: boolean;
-    returning: count_t;
   end;
 
   stripe_state_t: record
     reset: boolean;
+    total: 1..OWN;
     next: 0..OWN;
     copy: array [slot_t] of particle_t;
     stayers: 0..SLOTS;
     taken: immigrant_t;
     discarded: immigrant_t;
     turn: side_t;
-    counted: boolean;
+    count_next: 0..SLOTS;
     up_credits: count_t;
     down_granted: boolean;
   end;
@@ -123,25 +131,14 @@ end;
 
 function RouteIs(k: stripe_t; r: route_t): boolean;
 begin
-  return stripe[k].next < OWN
+  return stripe[k].next < stripe[k].total
        & !isundefined(route[k][stripe[k].next])
        & route[k][stripe[k].next] = r;
 end;
 
--- n-th own particle of stripe k routed toward side s, 0 when there is none
-function Emigrant(k: stripe_t; s: side_t; n: 0..OWN): particle_t;
-var seen: 0..OWN;
+function IsFinal(f: flit_t): boolean;
 begin
-  seen := 0;
-  for j: own_t do
-    if route[k][j] = Toward(s) then
-      if seen = n then
-        return Particle(k, j);
-      end;
-      seen := seen + 1;
-    end;
-  end;
-  return 0;
+  return f.mark & f.particle = 0 & f.final;
 end;
 
 -- ============================================================================
@@ -150,21 +147,15 @@ end;
 
 function Expected(k: stripe_t; slot: slot_t): particle_t;
 var stayers: 0..OWN;
-    west: 0..OWN;
-    east: 0..OWN;
     taken: immigrant_t;
-    turn: side_t;
-    west_particle: particle_t;
-    east_particle: particle_t;
-    p: particle_t;
+    sender: stripe_t;
     result: particle_t;
-    more: boolean;
 begin
   result := 0;
 
   stayers := 0;
   for j: own_t do
-    if route[k][j] = STAY then
+    if j < stripe[k].total & route[k][j] = STAY then
       if stayers = slot then
         result := Particle(k, j);
       end;
@@ -172,38 +163,23 @@ begin
     end;
   end;
 
-  -- west and east emigrants toward k, merged in strict alternation
-  west := 0;
-  east := 0;
+  -- emigrants toward k, group by group, west link first in each group
   taken := 0;
-  turn := WEST;
-  more := true;
-  while more do
-    west_particle := 0;
-    east_particle := 0;
-    if k > 0 & west < OWN then
-      west_particle := Emigrant(k-1, EAST, west);
-    end;
-    if k < STRIPES-1 & east < OWN then
-      east_particle := Emigrant(k+1, WEST, east);
-    end;
-
-    if west_particle = 0 & east_particle = 0 then
-      more := false;
-    else
-      if (turn = WEST & west_particle != 0) | east_particle = 0 then
-        p := west_particle;
-        west := west + 1;
-        turn := EAST;
-      else
-        p := east_particle;
-        east := east + 1;
-        turn := WEST;
+  for g: own_t do
+    for s: side_t do
+      if HasLink(k, s) then
+        sender := Peer(k, s);
+        for j: own_t do
+          if j < stripe[sender].total
+             & j / GROUP = g
+             & route[sender][j] = Toward(Opposite(s)) then
+            if taken < SLOTS & SLOTS-1-taken >= stayers & SLOTS-1-taken = slot then
+              result := Particle(sender, j);
+            end;
+            taken := taken + 1;
+          end;
+        end;
       end;
-      if taken < SLOTS & SLOTS-1-taken >= stayers & SLOTS-1-taken = slot then
-        result := p;
-      end;
-      taken := taken + 1;
     end;
   end;
 
@@ -246,6 +222,16 @@ begin
   return n;
 end;
 
+function OwnTotal(): 0..STRIPES*OWN;
+var n: 0..STRIPES*OWN;
+begin
+  n := 0;
+  for k: stripe_t do
+    n := n + stripe[k].total;
+  end;
+  return n;
+end;
+
 function Discarded(): 0..STRIPES*2*OWN;
 var n: 0..STRIPES*2*OWN;
 begin
@@ -260,8 +246,14 @@ end;
 -- Tile start and reset
 -- ============================================================================
 
-procedure ClearStripe(k: stripe_t);
+-- Tile data of stripe k, everything but its resets and credits
+procedure DropTile(k: stripe_t);
 begin
+  for j: own_t do
+    undefine route[k][j];
+    increments[Particle(k, j)] := 0;
+  end;
+  undefine stripe[k].total;
   stripe[k].next := 0;
   for slot: slot_t do
     stripe[k].copy[slot] := 0;
@@ -270,13 +262,10 @@ begin
   stripe[k].taken := 0;
   stripe[k].discarded := 0;
   stripe[k].turn := HasLink(k, WEST) ? WEST : EAST;
-  stripe[k].counted := false;
-  stripe[k].up_credits := 0;
-  stripe[k].down_granted := false;
+  stripe[k].count_next := 0;
 
   -- receive side
   for s: side_t do
-    link[k][s].granted := false;
     for i: 0..DEPTH-1 do
       undefine link[k][s].fifo[i];
     end;
@@ -288,7 +277,20 @@ begin
   for s: side_t do
     if HasLink(k, s) then
       link[Peer(k, s)][Opposite(s)].hold := 0;
+      link[Peer(k, s)][Opposite(s)].owed := 0;
       link[Peer(k, s)][Opposite(s)].marked := false;
+    end;
+  end;
+end;
+
+procedure ClearStripe(k: stripe_t);
+begin
+  DropTile(k);
+  stripe[k].up_credits := 0;
+  stripe[k].down_granted := false;
+  for s: side_t do
+    link[k][s].granted := false;
+    if HasLink(k, s) then
       link[Peer(k, s)][Opposite(s)].credits := 0;
       link[Peer(k, s)][Opposite(s)].heard := false;
     end;
@@ -308,23 +310,12 @@ end;
 -- aborted tile is not replayed, and the next one brings new data.
 procedure StartTile();
 begin
-  for k: stripe_t do
-    for j: own_t do
-      undefine route[k][j];
-    end;
-  end;
   top_reset := true;
   aborting := false;
   ClearTop();
   for k: stripe_t do
     stripe[k].reset := true;
-    for s: side_t do
-      link[k][s].returning := 0;
-    end;
     ClearStripe(k);
-  end;
-  for p: particle_t do
-    increments[p] := 0;
   end;
 end;
 
@@ -339,8 +330,8 @@ end;
 function StripeDone(k: stripe_t): boolean;
 begin
   return !stripe[k].reset
-       & stripe[k].next = OWN
-       & stripe[k].counted
+       & stripe[k].next = stripe[k].total
+       & stripe[k].count_next = Kept(k)
        & forall s: side_t do
            HasLink(k, s) -> (link[k][s].out & link[Peer(k, s)][Opposite(s)].marked)
          endforall;
@@ -373,12 +364,15 @@ begin
   top_reset := false;
 end;
 
-ruleset k: stripe_t do
+-- The loaded count n_k is taken here, although it arrives later in the
+-- configuration flit, because no read can come before it.
+ruleset k: stripe_t; n: 1..OWN do
   rule "stripe leaves reset"
     stripe[k].reset & !aborting & (k = 0 ? !top_reset : !stripe[k-1].reset)
   ==>
   begin
     stripe[k].reset := false;
+    stripe[k].total := n;
   end;
 end;
 
@@ -394,6 +388,12 @@ begin
   aborting := true;
   top_reset := true;
   ClearTop();
+
+  -- Nothing reads the aborted tile again, so it is dropped here rather
+  -- than node by node, to keep the ripple from copying every state.
+  for k: stripe_t do
+    DropTile(k);
+  end;
 end;
 
 ruleset k: stripe_t do
@@ -467,14 +467,66 @@ ruleset r: stripe_t; s: side_t do
 end;
 
 -- ============================================================================
+-- Immigrant count pass
+-- ============================================================================
+
+-- Entries below this bound are stored and lie above every slot that the
+-- stayers can still reach, each particle not yet routed taken as a stayer.
+-- A stayer write leaves the bound as it is, and taking an immigrant or
+-- routing an emigrant raises it by at most one.
+function PassLimit(k: stripe_t): 0..SLOTS;
+var reach: 0..SLOTS+OWN;
+begin
+  reach := stripe[k].stayers + stripe[k].total - stripe[k].next;
+  if FAULT = 3 then
+    reach := stripe[k].stayers;
+  end;
+  if reach >= SLOTS then
+    return 0;
+  end;
+  if stripe[k].taken < SLOTS - reach then
+    return stripe[k].taken;
+  end;
+  return SLOTS - reach;
+end;
+
+-- The pass counts up to its bound in the step that raises it. A pass that
+-- lags behind the bound counts the same entries from the same slots later,
+-- so it can meet a stayer only where this one does.
+procedure CountPass(k: stripe_t);
+var p: particle_t;
+begin
+  while stripe[k].count_next < PassLimit(k) do
+    p := stripe[k].copy[SLOTS-1-stripe[k].count_next];
+    assert p != 0 "kept immigrant slot empty";
+    increments[p] := increments[p] + 1;
+    stripe[k].count_next := stripe[k].count_next + 1;
+  end;
+end;
+
+-- ============================================================================
 -- Sender
 -- ============================================================================
+
+-- Every GROUP reads close an exchange group on each link of the stripe,
+-- except the last group, which the final mark closes.
+procedure NextOwn(k: stripe_t);
+begin
+  stripe[k].next := stripe[k].next + 1;
+  if stripe[k].next % GROUP = 0 & stripe[k].next < stripe[k].total then
+    for s: side_t do
+      if HasLink(k, s) then
+        link[Peer(k, s)][Opposite(s)].owed := link[Peer(k, s)][Opposite(s)].owed + 1;
+      end;
+    end;
+  end;
+end;
 
 ruleset k: stripe_t; r: route_t do
   rule "read own particle"
     !stripe[k].reset
     & Loaded()
-    & stripe[k].next < OWN
+    & stripe[k].next < stripe[k].total
     & isundefined(route[k][stripe[k].next])
     & !(r = TO_WEST & k = 0)
     & !(r = TO_EAST & k = STRIPES-1)
@@ -505,13 +557,12 @@ ruleset k: stripe_t do
     stripe[k].copy[slot] := p;
     stripe[k].stayers := stripe[k].stayers + 1;
     increments[p] := increments[p] + 1;
-    stripe[k].next := stripe[k].next + 1;
+    NextOwn(k);
   end;
 end;
 
 -- The data wire is folded into the receive FIFO, so a flit lands at once.
--- Credits travel back on their own wire.
-procedure Send(r: stripe_t; s: side_t; p: particle_t; m: boolean);
+procedure Send(r: stripe_t; s: side_t; p: particle_t; m: boolean; last: boolean);
 var f: flit_t;
 begin
   assert link[r][s].credits > 0 "flit sent without a credit";
@@ -519,6 +570,7 @@ begin
   link[r][s].credits := link[r][s].credits - 1;
   f.particle := p;
   f.mark := m;
+  f.final := last;
 
   if stripe[r].reset then
     if !aborting then
@@ -529,8 +581,8 @@ begin
       error "flit before the credit grant";
     end;
     if link[r][s].out
-       | exists i: 0..DEPTH-1 do i < link[r][s].fifo_count & link[r][s].fifo[i].mark endexists then
-      error "flit after the mark";
+       | exists i: 0..DEPTH-1 do i < link[r][s].fifo_count & IsFinal(link[r][s].fifo[i]) endexists then
+      error "flit after the final mark";
     end;
     if link[r][s].fifo_count >= FifoSize() then
       error "receive FIFO overflow";
@@ -542,62 +594,83 @@ end;
 
 -- Rules on link[r][s] act for its sender, stripe Peer(r, s). The newest
 -- emigrant of each link waits in hold until the next one for that link or
--- the end of the stripe's own particles, so that it can carry the mark.
+-- the end of its group, so that it can carry the group end. An emigrant of
+-- the next group waits while a group end is owed on its link.
 ruleset r: stripe_t; s: side_t do
   rule "route emigrant"
     HasLink(r, s)
     & !aborting
     & !stripe[Peer(r, s)].reset
     & RouteIs(Peer(r, s), Toward(Opposite(s)))
+    & link[r][s].owed = 0
     & (link[r][s].hold = 0 | link[r][s].credits > 0)
   ==>
   var k: stripe_t;
   begin
     k := Peer(r, s);
     if link[r][s].hold != 0 then
-      Send(r, s, link[r][s].hold, false);
+      Send(r, s, link[r][s].hold, false, false);
     end;
     link[r][s].hold := Particle(k, stripe[k].next);
-    stripe[k].next := stripe[k].next + 1;
+    NextOwn(k);
+    CountPass(k);
   end;
 
-  rule "send mark"
+  rule "send group end"
     HasLink(r, s)
     & !aborting
     & !stripe[Peer(r, s)].reset
-    & stripe[Peer(r, s)].next = OWN
+    & link[r][s].owed > 0
+    & link[r][s].credits > 0
+  ==>
+  begin
+    Send(r, s, link[r][s].hold, true, false);
+    link[r][s].hold := 0;
+    link[r][s].owed := link[r][s].owed - 1;
+  end;
+
+  -- The final mark goes alone, so a held emigrant is sent first without
+  -- a mark.
+  rule "send final mark"
+    HasLink(r, s)
+    & !aborting
+    & !stripe[Peer(r, s)].reset
+    & stripe[Peer(r, s)].next = stripe[Peer(r, s)].total
+    & link[r][s].owed = 0
     & !link[r][s].marked
     & link[r][s].credits > 0
   ==>
   begin
-    Send(r, s, link[r][s].hold, true);
-    link[r][s].hold := 0;
-    link[r][s].marked := true;
-  end;
-
-  rule "link credit arrives"
-    HasLink(r, s) & link[r][s].returning > 0
-  ==>
-  var k: stripe_t;
-  begin
-    k := Peer(r, s);
-    link[r][s].returning := link[r][s].returning - 1;
-    if stripe[k].reset then
-      if !aborting then
-        error "credit returned into a stripe in reset";
-      end;
+    if link[r][s].hold != 0 & FAULT != 7 then
+      Send(r, s, link[r][s].hold, false, false);
     else
-      if link[r][s].credits = DEPTH then
-        error "credit beyond the FIFO depth";
-      end;
-      link[r][s].credits := link[r][s].credits + 1;
+      Send(r, s, link[r][s].hold, true, true);
+      link[r][s].marked := true;
     end;
+    link[r][s].hold := 0;
   end;
 end;
 
 -- ============================================================================
 -- Receiver
 -- ============================================================================
+
+-- The credit wire is folded into the pop as well. A credit that arrives
+-- later only holds its sender back, which removes steps and enables none,
+-- so no order or deadlock is lost.
+procedure ReturnCredit(r: stripe_t; s: side_t);
+begin
+  if stripe[Peer(r, s)].reset then
+    if !aborting then
+      error "credit returned into a stripe in reset";
+    end;
+  else
+    if link[r][s].credits = DEPTH then
+      error "credit beyond the FIFO depth";
+    end;
+    link[r][s].credits := link[r][s].credits + 1;
+  end;
+end;
 
 procedure TakeImmigrant(k: stripe_t; p: particle_t);
 begin
@@ -608,6 +681,7 @@ begin
     stripe[k].discarded := stripe[k].discarded + 1;
   end;
   stripe[k].taken := stripe[k].taken + 1;
+  CountPass(k);
 end;
 
 ruleset k: stripe_t; s: side_t do
@@ -628,45 +702,26 @@ ruleset k: stripe_t; s: side_t do
     end;
     undefine link[k][s].fifo[DEPTH-1];
     link[k][s].fifo_count := link[k][s].fifo_count - 1;
-    link[k][s].returning := link[k][s].returning + 1;
+    ReturnCredit(k, s);
 
     if f.particle != 0 then
       TakeImmigrant(k, f.particle);
     end;
-    if f.mark then
-      link[k][s].out := true;
-    end;
 
-    -- alternation
-    other := Opposite(s);
-    if FAULT = 2 then
-      if HasLink(k, other) then
+    -- alternation at each group end
+    if f.mark then
+      if IsFinal(f) | FAULT = 6 then
+        link[k][s].out := true;
+      end;
+      other := Opposite(s);
+      if FAULT = 2 then
+        if HasLink(k, other) then
+          stripe[k].turn := other;
+        end;
+      elsif !link[k][other].out then
         stripe[k].turn := other;
       end;
-    elsif !link[k][other].out then
-      stripe[k].turn := other;
     end;
-  end;
-end;
-
-ruleset k: stripe_t do
-  rule "count kept immigrants"
-    !stripe[k].reset
-    & !aborting
-    & !stripe[k].counted
-    & (FAULT = 3 | stripe[k].next = OWN)
-    & forall s: side_t do link[k][s].out endforall
-  ==>
-  var p: particle_t;
-  begin
-    for i: slot_t do
-      if i < Kept(k) then
-        p := stripe[k].copy[SLOTS-1-i];
-        assert p != 0 "kept immigrant slot empty";
-        increments[p] := increments[p] + 1;
-      end;
-    end;
-    stripe[k].counted := true;
   end;
 end;
 
@@ -682,7 +737,7 @@ end;
 
 invariant "loaded count fits copy B" OWN <= SLOTS;
 
-invariant "credits, wire and FIFO add up to the depth"
+invariant "credits and FIFO add up to the depth"
   forall r: stripe_t do
     forall s: side_t do
       (HasLink(r, s)
@@ -690,7 +745,7 @@ invariant "credits, wire and FIFO add up to the depth"
        & link[r][s].granted
        & !stripe[r].reset
        & !stripe[Peer(r, s)].reset)
-      -> link[r][s].credits + link[r][s].fifo_count + link[r][s].returning = DEPTH
+      -> link[r][s].credits + link[r][s].fifo_count = DEPTH
     endforall
   endforall;
 
@@ -710,7 +765,7 @@ invariant "every particle stored once or discarded"
           -> Occurrences(p) <= 1
              & increments[p] = Occurrences(p)
         endforall)
-     & Discarded() + Occupied() = STRIPES*OWN;
+     & Discarded() + Occupied() = OwnTotal();
 
 invariant "links drained and credits home"
   AllDone()
@@ -719,7 +774,8 @@ invariant "links drained and credits home"
          HasLink(r, s)
          -> (link[r][s].fifo_count = 0
              & link[r][s].hold = 0
-             & link[r][s].credits + link[r][s].returning = DEPTH)
+             & link[r][s].owed = 0
+             & link[r][s].credits = DEPTH)
        endforall
        & stripe[r].up_credits = DEPTH
      endforall;

@@ -20,7 +20,7 @@ done
 # Each model also runs once for each planted fault, which must be caught,
 # so that a model that has stopped checking anything fails here.
 declare -A faults=(
-    [dog_link]="1 2 3 4 5"
+    [dog_link]="1 2 3 4 5 6 7"
     [dog_counter]="1 2 3"
 )
 
