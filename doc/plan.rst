@@ -1023,8 +1023,8 @@ about 16 s together in Verilator.
 ======================= ============ ================================================
 Run                     Case         Checks
 ======================= ============ ================================================
-``workload``            workload     all tiles back to back, prints ``tile_cycles``,
-                                     R8, R11, R15
+``workload``            workload     all tiles back to back, prints ``tile_cycles``
+                                     (7,971 at one lane), R8, R11, R15
 ``stalls``              workload     tiles 0 and 1 with random stalls of 25% on the
                                      input and 50% on the output, R2, R4
 ``leavers,alternation`` leavers,     50% stalls on the output, R1; then 30% stalls on
@@ -1062,7 +1062,7 @@ Run                     Case         Checks
                                      every other one, R6
 ``tile_time``           tile_time    tiles back to back with both streams ready,
                                      fails when an interval between trailers
-                                     exceeds 9,500 cycles
+                                     exceeds 9,500 cycles (largest 8,684)
 ``credits``             credits      each tile alone after both resets and again
                                      after ``rst_n`` alone for 33 cycles; particle
                                      beats 2 to 256 within ceil(510 (7 + 2k) / 8),
@@ -1216,10 +1216,10 @@ is kept out of the tree, so that d_ft is the delay of the three spine
 buffers and their wire alone. The tree is designed in three steps around
 the builder.
 
-Before the tree, every clock gate that clocks more than 64 registers, or
+Before the tree, every clock gate that clocks more than 128 registers, or
 whose registers spread over more than 25 um, is split into copies on the
 same enable and test enable, one for each region found by halving its
-registers along the longer side. Each gate is an ICGx4 SLVT cell
+registers along the longer side (64 registers up to run s17). Each gate is an ICGx4 SLVT cell
 (``ICGx4_ASAP7_75t_SL``) placed at the centre of its own registers. The
 update pipeline's gate, which clocked 3,946 flops over 146 x 105 um in
 run s6, becomes 80 gates, and the
@@ -1227,6 +1227,11 @@ partition has 296 gates in all. Every gated branch is then two or three
 levels deep, close to the depth of the free branches, so that the
 builder's coarse balance between gated and free branches leaves little
 to correct, and a gate's enable loses only its own branch's delay.
+
+The builder forms leaves of up to 30 registers within 40 um and adds no
+dummy loads, which takes about 0.8 points off the core's utilization
+(run s16b: 53.91% after the tree, against 54.77% for run s15 routed). In run s18 the 61 gates
+of the RTL take 188 copies, and the clock has 321 leaves.
 
 The SRAM clock pins are taken off the clock net before the tree is built
 and join the nearest leaf of the register tree afterwards, since the

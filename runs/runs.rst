@@ -49,6 +49,8 @@ t12     dog_top      detail (stop) +15.0       0            -9.8       0        
 t13     dog_top      post-route    +7.9        0            +8.1       0        0      n/a
 s16     dog_stripe   global route  +9.7        0            +4.6       0        n/a    n/a
 s16b    dog_stripe   hold sessions +10.4       0            -3.2       n/a      n/a    n/a
+s17     dog_stripe   global route  +10.1       0            +1.9       0        n/a    n/a
+s18     dog_stripe   global route  +6.6        0            +3.6       0        n/a    n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -113,3 +115,10 @@ after the hold sessions at SS, and their hold that of the fast session.
 The core holds 54.04% (s16) and 53.91% (s16b) of cells after those
 sessions. Neither was routed.
 
+
+Runs s17 and s18 are on the RTL after the fixes of the bench record on
+tile time, credits and status (s17: exchange groups; s18: the RTL of
+record with the count pass beside routing, and the tree of run s16b).
+Their WNS is the flow's after the hold sessions at SS, and their hold
+that of the fast session. Run s17 stopped after global routing when the
+RTL changed again.

@@ -126,9 +126,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC            = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# Clock gates are split to about 64 registers within 25 um and placed among
-# them, so that every gated branch is two or three levels deep. Early
-# branches then get delay buffers at their gate.
+# Clock gates are split to about GATE_SINKS registers within 25 um and
+# placed among them, so that every gated branch is two or three levels
+# deep. Early branches then get delay buffers at their gate. The tree
+# selected below raises GATE_SINKS to 128.
 export CLOCK_GATES_TCL        = $(FLOW_SCRIPTS)/clock_gates.tcl
 export GATE_SINKS             = 64
 export GATE_SPAN_UM           = 25
@@ -151,12 +152,13 @@ export SCAN_REORDER_TCL       = $(FLOW_SCRIPTS)/scan_reorder.tcl
 export SCAN_TREE_WEIGHT       = 20
 export SCAN_ENABLE_TCL        = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
 
-# Utilization attempt 3 (runs/closure.rst section 9), not the partition of
-# record: STRIPE_TREE = leaves30 builds the tree without the builder's
-# dummy loads and with leaves of up to 30 registers within 40 um (run
-# s16); leaves30_gates128 also splits clock gates to 128 registers (run
-# s16b). CTS_ARGS replaces the stock arguments, so they are repeated.
-STRIPE_TREE ?=
+# The tree is built without the builder's dummy loads, with leaves of up
+# to 30 registers within 40 um and clock gates split to 128 registers, to
+# keep the core within its utilization band (runs s16b and s18).
+# STRIPE_TREE = leaves30 keeps gates of 64 registers (run s16), and an
+# empty value gives the builder's own arguments (runs up to s17). CTS_ARGS
+# replaces the stock arguments, so they are repeated.
+STRIPE_TREE ?= leaves30_gates128
 ifneq ($(filter leaves30 leaves30_gates128,$(STRIPE_TREE)),)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
                   -dont_use_dummy_load -sink_clustering_size 30 -sink_clustering_max_diameter 40

@@ -23,138 +23,110 @@ nets routed again, and its worst path is the same one.
 
 ## Status
 
-Both levels are routed to GDS and signed off by the command. The
-partition of record is run s15 and the top of record is run t13. The
-whole `signoff run` of the partition is SIGNOFF PASS with 29 groups
-passed (`runs/signoff_dog_stripe_s15b.log`). Its spine delays changed since (d_ft 106.5 ps at TT and 88.8 ps at FF, from
-run s15's own views; `runs/closure.rst`, section 3): a whole run on the
-changed SDC (`runs/signoff_dog_stripe_s15c_stopped.log`) passed 27
-groups, among them slack, sdc, clocks, constrained and exceptions with
-the same worst slacks, and was stopped for memory before mutants,
-gatesim, drc, goals and faults had ended; a third (run s15d) was ended
-by the kernel for memory beside the ECO's jobs after 17 groups had
-passed, in its routing group (`runs/signoff_dog_stripe_s15d_killed.log`).
-So the partition's last whole verdict (SIGNOFF PASS) is on the SDC
-before the change. The top's whole run
-on run t13 is SIGNOFF PASS with 30 groups passed
-(`runs/signoff_dog_top_t13.log`). Flat timing of both netlists with their
-extracted parasitics passes at SS and FF in both modes
-(`runs/flat_timing_s15_t13.txt`, and again in the hand-off of the frozen
-design, `make handoff-frozen`), and the project's drop check sums 1.547%
-on VDD and 1.583% on VSS against 3%. The partition's utilization, 54.77%
-against 52 +- 2, is the one target still missed; it stands in
-`signoff/pending` with three attempts, the third of which (runs s16 and
-s16b, a tree without dummy loads and with larger leaves) reaches 53.91%
-before routing but was not routed (`runs/closure.rst`, section 9). The
-path from the first pass (runs s6 and t4) to these runs, class by class,
-is in `runs/closure.rst`.
+The design is not signed off. The RTL of record is commit 7901d42
+(specification, section 12.6). Three defects that a simulation of the
+earlier RTL showed are mended in it: the immigrant alternation held a
+neighbour back while the link whose turn it was carried nothing (tile
+time up to 9,886 cycles against 9,500), every up channel lost one of its
+8 credits at reset, and TILES and LAST counted a trailer before it moved
+at the port. Exchange links now carry exchange groups of 16 read
+cycles, the immigrant count pass runs beside routing, the top's up
+receivers leave reset with the partitions' reset register, and the
+status follows the trailer's handshake. The testbench's 12 runs (three
+of them new and failing on the earlier RTL), the unit benches, the
+model's checks and both Murphi models pass on it, and so do sign-off's
+design, bench, coverage and mutants groups in CI. The sustained workload
+takes 7,971 cycles a tile and the slowest distributions found 8,684
+(`runs/bench_tile_credit_status.rst`).
 
-The late change (a cell whose conflict exceeds 7/8 resets to unknown) is
-specified in plan section 13, reviewed (`doc/design_review.rst`, R17 to
-R25), and kept as patches in `eco/`, with which the bench, coverage and
-mutants pass on the changed design. Its layout ECO on run s15 is at attempt 10 (`runs/eco.rst`, sections
-9 and 10). Attempt 9's database passed sign-off's frozen and LVS checks but
-failed equivalence on 43 registers, setup at SS (-14.7 ps) and routing
-(191 corner spacings between rerouted and held wires that the router did
-not report). Attempt 10 finds the 42 changed endpoints that attempt 9
-had taken as unchanged (record bits that an unknown cell now writes),
-adds 453 cells and removes 216, routes among held wires to 8 router
-markers, and mends with the router's own check freeing the nets of every
-marker between two nets; its new registers take their synthesised names,
-and setup repair may swap frozen cells on failing paths. Routing among
-held wires did not converge: the router reads no corner spacing against
-held metal, and the router's own check found 311 markers between nets
-after the held route and 418 after the first mending round, which had
-routed 518 nets again (194 router markers, 183 of them in one square of
-10 um beside the cell-mass SRAMs). The ECO now routes the whole
-partition again from its guides after the patch, with cells, pins and
-macros in place (`ECO_REROUTE = all`): 24 iterations in 3 h 20 min at
-14 threads left 1 router marker (an M3 spacing to VSS in that square),
-and the router's check over the changed nets' 10 windows found 48
-markers between nets (32 corner spacings, 15 end-of-line keep-outs and
-that spacing) that the router's count leaves out; the same check reads
-40 in the frozen partition's windows, whose sign-off routing group
-passes, so the mending round that chased them was stopped. The route
-went through the post-route and final stages: the flow's sessions read
-setup -0.6 ps at SS in func and hold -0.2 ps at FF on one endpoint each
-(after 39 faster swaps from -44.2 ps), and `make eco-count` finds 684
-instances touched, 0.76% of 90,226 against 3% (`runs/eco.rst`, section
-10). Sign-off's size, placement and LVS groups pass on it; equivalence
-fails on one register (`u_update.cm_write_data_q[118]`; attempt 9: 43)
-and the frozen check on the except list's unused prefix `eco_*`
-(`runs/signoff_dog_stripe_eco_a10_subset.log`). No whole sign-off run
-was made on it, and neither the top on the changed partition nor the
-changed design's hand-off was built.
+The partition is being laid out again on this RTL as run s18
+(`runs/stripe_s18.rst`), with the clock tree of the third utilization
+attempt (leaves of 30 registers, gates of 128, no dummy loads). It is globally routed without overflow, at 54.1% of its
+core (0.1 points over the band), with setup +6.6 ps at SS and hold +3.6 ps
+at FF in the flow's sessions before routing; its detailed route was
+started and is not in this record.
+The top is not laid out again, and no sign-off run was made on the new
+RTL's layouts, so neither level of the design of record has a verdict.
 
-There is no release 1.0. Nothing of the changed design is signed off, and
-a clean `make signoff` (both levels from the RTL, the ECO, four sign-off
-runs and the hand-off) takes longer than one working session of the
-machine, so it was not run.
+The layouts of the earlier RTL (commit 560d088) are kept as records:
+partition run s15 (SIGNOFF PASS, 29 groups, `runs/signoff_dog_stripe_s15b.log`),
+top run t13 (SIGNOFF PASS, 30 groups, `runs/signoff_dog_top_t13.log`),
+their flat timing (`runs/flat_timing_s15_t13.txt`) and the late change's
+layout ECO on run s15, attempt 10 (`runs/eco.rst`, section 10: 684
+instances touched, 0.76% of 90,226; size, placement and LVS passed,
+equivalence failed on one register). The scripts that made them stay in
+the tree and run at commit 560d088: the partition's two route ECOs of
+runs s12 to s15 (`stripe-route-eco`, the second on the nets `net6308` and
+`_016742_`, which `make signoff` no longer runs), and the ECO attempts on
+run s15 (`flow/eco.mk`, `eco_patch.tcl`, `eco_mend.tcl`). The late change
+itself is kept as patches in `eco/`, rebased on the new RTL, with which
+the changed design's design and bench groups pass; its layout ECO has to
+be made again on the new partition.
+
+There is no release 1.0. A clean `make signoff` (both levels from the
+RTL, the ECO, four sign-off runs and the hand-off) takes longer than one
+working session of the machine, so it was not run.
 
 The table gives each target against the latest measured result and the
-run that produced it. Sign-off figures are the command's, from the whole
-runs named; SRAM paths and power rest on typical-only SRAM views and are
-estimates.
+run that produced it. Runs s18 and later are on the RTL of record; runs
+s15 and t13 (marked "earlier RTL") are on the RTL of commit 560d088 and
+are records only. Sign-off figures are the command's, from the whole
+runs named; flow figures before routing rest on estimated parasitics;
+SRAM paths and power rest on typical-only SRAM views and are estimates.
 
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups (s15, rerun on the changed RTL checks, SDC before the spine change); 27 groups passed on the changed SDC, run stopped | SIGNOFF PASS, 30 groups (t13) | `runs/signoff_dog_stripe_s15b.log`, `runs/signoff_dog_top_t13.log` |
-| Setup at SS / TT / FF, func | no negative slack | +0.6 / +98.3 / +139.2 ps (ports +9.6 ps at SS) | +7.9 / +155.4 / +211.3 ps | sign-off on s15 and t13 |
-| Setup at SS, shift | no negative slack | +9.6 ps | +4,406.6 ps | sign-off on s15 and t13 |
-| Hold at SS / TT / FF | no negative slack | +14.7 / +11.1 / +0.9 ps, the same in shift | +13.6 / +13.5 / +7.9 ps, the same in shift | sign-off on s15 and t13 |
-| Hold cells | | 3,932 before routing, 16 + 2 delay cells in the route ECOs | 2,620 (scan legs by clock leaf; t12: 8,173) | flow of s11 to s15, t13 |
-| Flat timing, both levels | no negative slack | SS func: setup +0.6 ps, hold +13.1 ps, crossings hold +79.8 ps; FF func: hold +0.9 ps, crossings hold +23.5 ps; SS and FF shift pass (hold +16.3 and +0.9 ps) | | `make flat-timing` on s15 and t13 |
-| Partition utilization | 52% | 54.77% of 43,746 um2, 0.77 points over the band's top (three attempts; the third, not routed, 54.04% and 53.91% before routing) | | `make layout-check` on s15; censuses of s16 and s16b |
-| Channels | at most 12 um | | 10.0 um, 9.99 um to the top region | `make layout-check` on t13 |
-| SLVT share | at most 32% | 9.35% | 3.49% | `make layout-check` on s15 and t13 |
-| Static IR drop | 3% a rail, shared by the levels | 0.793% VDD, 0.754% VSS | 0.753% VDD, 0.830% VSS with the assumed bump feed; sums 1.547% and 1.583% | sign-off on s15 and t13; `make ir-check` |
-| Power at TT | | 127.6 mW | 550.8 mW with the four partitions | sign-off on s15 and t13 (workload run) |
-| DRC | none beyond a stock block's | none beyond a stock block's (92 of 460 windows) | none beyond a stock block's (452 of 2,256 windows; 1,375,367 markers in 18 rules that stock blocks break too, not judged) | sign-off on s15 and t13 |
-| LVS | no short or open | passes | passes (partitions traced to their pins) | sign-off on s15 and t13 |
-| Router violations | none | 0; the command's routing group passes | 0 after 23 iterations (4 h 38 min at 12 threads, 28.6 GB); the command's routing group passes | s12 to s15, t13 |
-| Spine delay d_ft | taken by the budgets at each corner | 135.1 ps SS, 106.5 ps TT, 88.8 ps FF, register insertion 331.7 / 250.3 / 204.0 ps (views of the routed s13 and s15, one session a corner); the SDC takes 136.1, 106.5 and 88.8 ps, the larger of s7's and s15's views | u_stripe0's registers 14.6 ps later than d_ft behind the channel registers (t9) | s13 and s15 views (`make handoff-frozen`), t9 |
-| Cells | about 25,000 a partition, 15,000 top (planned 155,000 and 112,000) | 79,248 at synthesis | 52,439 at synthesis | sign-off size passes |
-| Tile time | 9,500 cycles at one lane | | 8,944 | bench `test=workload` |
-| Latency top to partition | at most 6 cycles | | 4 to `u_stripe3` | `make latency-check` |
-| Latency between partitions | at most 4 cycles | 1 | | `make latency-check` |
-| Scan | 16 + 16 segments, 17 chains | 32 segments, 18,092 flops: shift simulation passes on the final netlist (s14) | 17 chains, 83,980 flops with the partitions: passes on the final netlists (t13 with s15) | `make scan-sim-stripe scan-sim-top` |
-| Reset | no control output unknown | | passes (three resets) | `make reset-sim` |
-| ECO instances | at most 3% of the partition's | attempt 10 (full route): 684 touched, 0.76% of 90,226 (453 added, 216 removed, 15 resized, 0 moved) | | `make eco-count` on attempt 10's final database |
+| Sign-off | SIGNOFF PASS | none on the RTL of record; earlier RTL: SIGNOFF PASS, 29 groups (s15) | none on the RTL of record; earlier RTL: SIGNOFF PASS, 30 groups (t13) | `runs/signoff_dog_stripe_s15b.log`, `runs/signoff_dog_top_t13.log` |
+| Setup at SS / TT / FF, func | no negative slack | s18: +6.6 ps at SS in the flow's hold sessions; earlier RTL: +0.6 / +98.3 / +139.2 ps (ports +9.6 ps at SS) | earlier RTL: +7.9 / +155.4 / +211.3 ps | s18 flow; sign-off on s15 and t13 |
+| Setup at SS, shift | no negative slack | s18: -8.2 ps on `e_scan_out[0]` before routing; earlier RTL: +9.6 ps | earlier RTL: +4,406.6 ps | s18 flow; sign-off on s15 and t13 |
+| Hold at SS / TT / FF | no negative slack | s18: +0.4 ps at SS and +3.6 ps at FF in the flow's hold sessions; earlier RTL: +14.7 / +11.1 / +0.9 ps | earlier RTL: +13.6 / +13.5 / +7.9 ps | s18 flow; sign-off on s15 and t13 |
+| Flat timing, both levels | no negative slack | earlier RTL: SS func setup +0.6 ps, hold +13.1 ps; FF func hold +0.9 ps; SS and FF shift pass | | `make flat-timing` on s15 and t13 |
+| Partition utilization | 52% | s18: 54.1% after global routing (0.1 points over the band); earlier RTL: 54.77% routed (s15) | | `make stripe-check-floorplan` on s18; `make layout-check` on s15 |
+| Channels | at most 12 um | 10 um (s18) | earlier RTL: 10.0 um, 9.99 um to the top region | s18 floorplan check; `make layout-check` on t13 |
+| SLVT share | at most 32% | s18: 9.1%; earlier RTL: 9.35% | earlier RTL: 3.49% | s18 floorplan check; `make layout-check` on t13 |
+| Static IR drop | 3% a rail, shared by the levels | earlier RTL: 0.793% VDD, 0.754% VSS | earlier RTL: 0.753% VDD, 0.830% VSS; sums 1.547% and 1.583% | sign-off on s15 and t13; `make ir-check` |
+| Power at TT | | earlier RTL: 127.6 mW | earlier RTL: 550.8 mW with the four partitions | sign-off on s15 and t13 |
+| DRC | none beyond a stock block's | earlier RTL: none beyond a stock block's (92 of 460 windows) | earlier RTL: none beyond a stock block's (452 of 2,256 windows) | sign-off on s15 and t13 |
+| LVS | no short or open | earlier RTL: passes | earlier RTL: passes | sign-off on s15 and t13 |
+| Router violations | none | s18: not routed in detail yet; earlier RTL: 0 (s15) | earlier RTL: 0 (t13) | s18 route; s15, t13 |
+| Global route overflow | none | s18: 0 (30.00% of resources, 943,497 um) | | s18 |
+| Spine delay d_ft | taken by the budgets at each corner | earlier RTL: 135.1 / 106.5 / 88.8 ps at SS / TT / FF (s13 and s15 views); the SDC takes 136.1, 106.5 and 88.8 ps | | s13 and s15 views |
+| Cells | about 25,000 a partition, 15,000 top | 79,736 at synthesis (s18) | 52,534 at synthesis | s18; CI synthesis of 7901d42 |
+| Tile time | 9,500 cycles at one lane | | 7,971 (workload), 8,684 (slowest distributions found) | bench `test=workload`, `test=tile_time` |
+| Latency top to partition | at most 6 cycles | | 4 to `u_stripe3` | `make latency-check` on the synthesis of 7901d42 |
+| Latency between partitions | at most 4 cycles | 1 | | `make latency-check` on the synthesis of 7901d42 |
+| Scan | 16 + 16 segments, 17 chains | s18: 32 segments, 18,148 flops placed; earlier RTL: shift simulation passes on the final netlist (s14) | earlier RTL: 17 chains, 83,980 flops, passes (t13 with s15) | s18 floorplan check; `make scan-sim-stripe scan-sim-top` |
+| Reset | no control output unknown | | passes (three resets) on the RTL of record | `make reset-sim` |
+| ECO instances | at most 3% of the partition's | earlier RTL: attempt 10, 684 touched, 0.76% of 90,226 | | `make eco-count` on attempt 10 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface reference and the
-review table; the bit-exact model with its seven vector cases; the RTL of
-both levels with the testbench, whose runs pass on it, coverage and
-mutants in CI; two Murphi models; a designed partition clock tree (gates
-split and placed among their registers, leaves balanced per clock), scan
-order by clock leaf at both levels and a scan-enable tree; the top's grid
-and supply feed; hold at the top in one-corner sessions; the tile time
-(8,944 cycles); the bench assertion and proof behind the false path to
-the partitions' scan inputs; the project's checks with their bad inputs;
-complete detailed routes of the partition (run s15) and the top (run
-t13); the whole sign-off runs of both levels (SIGNOFF PASS); flat timing across
-both levels; the drop split; scan shift simulation of both levels on the
-routed netlists; the unit benches in CI; the hand-off of the frozen
-design (`make handoff-frozen`, 31 files, its flat timing passing).
+review table (R1 to R34); the bit-exact model with its eleven vector cases;
+the RTL of both levels with the testbench, whose 12 runs pass on it,
+coverage and mutants in CI; the tile time at one lane (7,971 cycles, the
+slowest distributions found 8,684); the up channels' 8 credits after
+reset; the status on the trailer's handshake; two Murphi models on the
+current rules; the reset simulation and the latency check on the RTL of
+record; the project's checks with their bad inputs; the unit benches in
+CI; the late change's patches rebased on the RTL of record, with the
+changed design's design and bench groups passing.
 
-Open: the partition's utilization (54.77%, three attempts, the third
-within the band before routing but not routed); the ECO's sign-off
-(attempt 10 fully routed with one router marker left, -0.6 ps setup
-and -0.2 ps hold in the flow's sessions; `runs/eco.rst` section 10), the top
-on the changed partition, the hand-off of the changed design and release
-1.0; a whole sign-off run of the partition on the SDC with the changed
-spine delays (two such runs were ended for memory). Each known miss of the frozen design stands in
+Open: the partition's layout on the RTL of record (run s18, routed globally),
+its post-route stage, final views and sign-off run; the top's layout
+(abstract, placement, tree, hold, route, post-route and final on run
+s18's views) and its sign-off run; flat timing, the drop split and scan
+shift simulation on those layouts; the late change's layout ECO on the
+new partition, the top on the changed partition, their sign-off and the
+hand-off of the changed design; release 1.0. The partition's utilization
+(54.1% after global routing in run s18, four attempts) stands in
 `signoff/pending`.
 
 CI: `.ci/run` passed in a clean clone with an empty HOME on commit
-1c48295 in 23 min 1 s (6 jobs, beside the ECO's mending stage and a
-sign-off run; later commits change records only). The run of the last
-landing failed when the machine's disk filled (mutants: no space left on
-device), with nothing of the project at fault; old run folders were
-removed. Its longest chain is the partition's synthesis and floorplan
-(353 s) and global placement (779 s); the sign-off command's function
-groups of the top take 789 s beside it (run on 1c48295).
+7901d42 in 14 min 45 s (6 jobs, beside the partition's placement and
+tree stages); later commits change the model's tile_time case, the Murphi
+models, the ECO patches and documents. Its longest chain is the top's
+function groups (790 s: bench 100 s, coverage 139 s, mutants 788 s).
 
 Weaknesses found and not yet answered:
 
