@@ -130,6 +130,24 @@ function groups (790 s: bench 100 s, coverage 139 s, mutants 788 s).
 
 Weaknesses found and not yet answered:
 
+- The credits run checks the particle section's rate only, since a bench
+  that reads inside the design fails the sign-off command's design check.
+  A lost credit on an exchange link or on `u_stripe0`'s channels, whose
+  round trips are shorter than 8 cycles, would not slow them, and a lost
+  down credit shows as a hang of `s_axis_tile_tready`. All 8 credits on
+  every channel and link were read once in a private copy of the bench.
+- The link model gives each own particle its own exchange group, so a
+  group holds at most one emigrant, and it cannot tell a turn that passes
+  at every flit from one that passes at each group end; the stripe unit
+  bench and the alternation run, with groups of several emigrants, catch
+  that fault. The model's count pass never lags its bound, and it writes a
+  stayer in the step that routes it, so the RTL's registers of routed
+  slots and stayers are checked by the bench alone (a version one route
+  group ahead failed three runs).
+- The alternation still waits for the link whose turn it is until that
+  neighbour has routed the group's 16 read cycles, so a stripe whose
+  neighbour starts PREDICT late is held back by that start; the slowest
+  case found is 8,684 cycles, not a bound.
 - The top's detailed route takes 4 h 38 min at 12 threads and 28.6 GB
   (run t13), 1 h 42 min of it in the second iteration; a change to the
   top's placement costs that again. The reorder of the top's scan legs
