@@ -742,9 +742,9 @@ module dog_predict
   // ==========================================================================
 
   // Kept immigrants lie at slots 1,023 downward. An entry is counted once
-  // it is written and lies below every slot that the stayers can still
-  // reach, counting each particle not yet routed as a stayer, so the pass
-  // runs beside routing and reception. Stayers and writes go first where
+  // it is written and its slot lies above every slot that the stayers can
+  // still reach, counting each particle not yet routed as a stayer, so the
+  // pass runs beside routing and reception. Stayers and writes go first where
   // they meet the pass on the counter port or a bank.
   logic [3:0]             count_return_valid_q;
   logic [3:0][LANES-1:0]  count_return_lanes_q;
