@@ -53,5 +53,36 @@ routing and stands in ``signoff/pending``.
 2. Detailed routing
 ===================
 
-Run s18's detailed route was started from the global route at 14 threads.
+Run s18 was routed in detail from its global route at 14 threads
+(``make stripe-detail-route``): 1 h 8 min, peak 37.3 GB, 0 violations
+after 7 iterations. The router's counts per iteration are listed below.
 
+========= ============ ================
+Iteration Violations   Wire (um)
+========= ============ ================
+0         23,979       788,700
+1         2,265        786,172
+2         1,106        786,005
+3         9            786,009
+4 to 5    2            786,010
+6         0            786,010
+========= ============ ================
+
+The routed partition is pictured in ``runs/pictures/stripe_s18_routed.png``
+(wires of M2 to M6).
+
+
+3. Post-route stage
+===================
+
+``make stripe-post-route`` (23.5 min, 8 threads) timed the routed layout
+on extracted parasitics. Before its swaps setup at SS read -88.0 ps on
+100 endpoints (-1.61 ns); 42 faster swaps left -0.8 ps on one endpoint,
+the output ``w_dn_credit[2]`` behind the hold cell ``hold18260``
+(HB4xp67, 127.9 ps). Hold misses at SS on 16 endpoints (-31.3 ps, the
+worst ``u_feedthrough.east_up_credit[1]``, a west-input path against the
+spine's d_ft) and at FF on 5 (-11.4 ps), which swaps do not reach. These
+are the paths that the route ECO mends with delay cells (runs s12 to
+s15). ``make stripe-route-eco`` was started and stopped unfinished at the
+end of the session, so run s18 has no final views, no sign-off run and
+no utilization or hold-cell census after routing.

@@ -41,10 +41,13 @@ takes 7,971 cycles a tile and the slowest distributions found 8,684
 
 The partition is being laid out again on this RTL as run s18
 (`runs/stripe_s18.rst`), with the clock tree of the third utilization
-attempt (leaves of 30 registers, gates of 128, no dummy loads). It is globally routed without overflow, at 54.1% of its
-core (0.1 points over the band), with setup +6.6 ps at SS and hold +3.6 ps
-at FF in the flow's sessions before routing; its detailed route was
-started and is not in this record.
+attempt (leaves of 30 registers, gates of 128, no dummy loads). It is routed in detail with 0 router violations (1 h 8 min at 14
+threads), at 54.1% of its core (0.1 points over the band). After the
+post-route stage's swaps, on extracted parasitics, setup at SS misses by
+0.8 ps on one port path (`w_dn_credit[2]`, behind a hold cell) and hold
+misses on 16 west-input paths at SS (-31.3 ps) and 5 at FF (-11.4 ps);
+the route ECO that mends such paths with delay cells was started and
+stopped unfinished at the session's end (`runs/stripe_s18.rst`).
 The top is not laid out again, and no sign-off run was made on the new
 RTL's layouts, so neither level of the design of record has a verdict.
 
@@ -88,7 +91,7 @@ SRAM paths and power rest on typical-only SRAM views and are estimates.
 | Power at TT | | earlier RTL: 127.6 mW | earlier RTL: 550.8 mW with the four partitions | sign-off on s15 and t13 |
 | DRC | none beyond a stock block's | earlier RTL: none beyond a stock block's (92 of 460 windows) | earlier RTL: none beyond a stock block's (452 of 2,256 windows) | sign-off on s15 and t13 |
 | LVS | no short or open | earlier RTL: passes | earlier RTL: passes | sign-off on s15 and t13 |
-| Router violations | none | s18: not routed in detail yet; earlier RTL: 0 (s15) | earlier RTL: 0 (t13) | s18 route; s15, t13 |
+| Router violations | none | s18: 0 after 7 iterations; earlier RTL: 0 (s15) | earlier RTL: 0 (t13) | s18 route; s15, t13 |
 | Global route overflow | none | s18: 0 (30.00% of resources, 943,497 um) | | s18 |
 | Spine delay d_ft | taken by the budgets at each corner | earlier RTL: 135.1 / 106.5 / 88.8 ps at SS / TT / FF (s13 and s15 views); the SDC takes 136.1, 106.5 and 88.8 ps | | s13 and s15 views |
 | Cells | about 25,000 a partition, 15,000 top | 79,736 at synthesis (s18) | 52,534 at synthesis | s18; CI synthesis of 7901d42 |
@@ -112,7 +115,7 @@ record; the project's checks with their bad inputs; the unit benches in
 CI; the late change's patches rebased on the RTL of record, with the
 changed design's design and bench groups passing.
 
-Open: the partition's layout on the RTL of record (run s18, routed globally),
+Open: the partition's layout on the RTL of record (run s18, routed, with setup -0.8 ps and hold misses after the post-route stage),
 its post-route stage, final views and sign-off run; the top's layout
 (abstract, placement, tree, hold, route, post-route and final on run
 s18's views) and its sign-off run; flat timing, the drop split and scan
