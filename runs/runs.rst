@@ -50,7 +50,7 @@ t13     dog_top      post-route    +7.9        0            +8.1       0        
 s16     dog_stripe   global route  +9.7        0            +4.6       0        n/a    n/a
 s16b    dog_stripe   hold sessions +10.4       0            -3.2       n/a      n/a    n/a
 s17     dog_stripe   global route  +10.1       0            +1.9       0        n/a    n/a
-s18     dog_stripe   global route  +6.6        0            +3.6       0        n/a    n/a
+s18     dog_stripe   post-route    -0.8        -0.001       -11.4      0        0      n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and

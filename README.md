@@ -126,9 +126,8 @@ hand-off of the changed design; release 1.0. The partition's utilization
 `signoff/pending`.
 
 CI: `.ci/run` passed in a clean clone with an empty HOME on commit
-7901d42 in 14 min 45 s (6 jobs, beside the partition's placement and
-tree stages); later commits change the model's tile_time case, the Murphi
-models, the ECO patches and documents. Its longest chain is the top's
+b85811d in 15 min 9 s (6 jobs, beside the partition's post-route stage)
+and on 7901d42 in 14 min 45 s; later commits change records only. Its longest chain is the top's
 function groups (790 s: bench 100 s, coverage 139 s, mutants 788 s).
 
 Weaknesses found and not yet answered:
