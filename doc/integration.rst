@@ -197,9 +197,10 @@ partition of run s6 and 659.9 ps for the top of run t4.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is
 synchronized by two stages in each domain that it clears, and every other
-register resets synchronously. Each partition registers its reset once and
-passes it east, so ``u_stripeK`` leaves reset K + 1 ``clk`` cycles after
-the top. The minimum lengths below cover the synchronizers, the partition
+register resets synchronously. The reset reaches the row through one
+register of the top and one of each partition, so ``u_stripeK`` leaves
+reset K + 2 ``clk`` cycles after the rest of the top (specification,
+section 7.2). The minimum lengths below cover the synchronizers, the partition
 stages and the other domain's synchronizer.
 
 ================ =================== =========================================================
