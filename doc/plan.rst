@@ -236,8 +236,8 @@ When the stripe's own particles are all routed and sent, it sends its final
 mark on each exchange link that exists and a mark up its channel.
 
 The kept immigrants are counted by a pass that reads their slots of copy B
-from slot 1,023 downward and increments their cells' counters, ``LANES`` a
-cycle. The pass counts an immigrant once it is stored and its slot lies
+from slot 1,023 downward and increments their cells' counters, up to
+``LANES`` a cycle, and steps past the slots that it counted. The pass counts an immigrant once it is stored and its slot lies
 above every slot that the stayers can still reach, taking each particle
 not yet routed as a stayer, so that no counted immigrant is replaced
 later. The pass so runs beside routing and reception, and gives way to a

@@ -665,6 +665,7 @@ module dog_predict
   logic [2:0]             count_reserved_q;
   logic                   count_issue;
   logic [LANES-1:0]       count_lanes;
+  logic [2:0]             count_taken;
   logic                   count_pop;
 
   logic [3:0]       write_valid;
@@ -763,16 +764,20 @@ module dog_predict
   assign bound_sum = 12'(stayers_q) + 12'(total_q) - 12'(left_q);
   assign safe      = (bound_sum >= 12'd1024) ? '0 : 12'd1024 - bound_sum;
 
+  // The lanes taken are the entries below the limit, a run from lane 0, and
+  // the pass steps over those alone.
   always_comb begin
     logic [10:0] entry;
     logic [10:0] slot;
     count_lanes = '0;
+    count_taken = '0;
     pass_clash  = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       entry = count_slot_q + 11'(l);
       slot  = ~entry;
       if (12'(entry) < pass_limit_q) begin
         count_lanes[l] = 1'b1;
+        count_taken    = count_taken + 1'b1;
         if (write_banks[slot[1:0]]) begin
           pass_clash = 1'b1;
         end
@@ -946,7 +951,7 @@ module dog_predict
         pass_limit_q <= (written_q < safe) ? written_q : safe;
       end
       if (count_issue) begin
-        count_slot_q <= count_slot_q + 11'(LANES);
+        count_slot_q <= count_slot_q + 11'(count_taken);
       end
       if (finished) begin
         busy <= 1'b0;

@@ -13,19 +13,24 @@ UNIT_SIM      = +verilator+seed+1 +verilator+quiet
 # LANES of the partition, then the widest that the plan allows
 UNIT_LANES    = 1 4
 
+# LANES of the immigrant runs, where the count pass takes several entries
+UNIT_IMMIGRANT_LANES = 2 4
+UNIT_IMMIGRANT_CASES = three three_east many crowded leavers
+
 UNIT_RTL      = rtl/common/dog_pkg.sv \
                 $(filter-out rtl/common/dog_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                 $(sort $(wildcard rtl/stripe/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 UNIT_MODELS   = $(sort $(wildcard tests/models/*.v))
 UNIT_DEPENDS  = $(UNIT_RTL) $(UNIT_MODELS) tests/unit/unit.mk
 
-.PHONY: unit-benches unit-benches-selftest unit-channel unit-ring unit-stripe \
+.PHONY: unit-benches unit-benches-selftest unit-channel unit-ring unit-stripe unit-stripe-immigrants \
         unit-sort-counter unit-update unit-resample unit-normalize unit-scan-enable \
-        unit-fault-counter-forwarding unit-fault-scan-enable unit-fault-normalize-held-sum
+        unit-fault-counter-forwarding unit-fault-scan-enable unit-fault-normalize-held-sum \
+        unit-fault-count-pass-step
 
 # The longest builds are listed first, so that make -j 2 ends them together
-unit-benches: unit-stripe unit-resample unit-sort-counter unit-ring unit-update unit-channel unit-normalize \
-              unit-scan-enable
+unit-benches: unit-stripe unit-stripe-immigrants unit-resample unit-sort-counter unit-ring unit-update \
+              unit-channel unit-normalize unit-scan-enable
 	@echo "unit-benches: every run passed"
 
 # ----------------------------------------------------------------------------
@@ -70,6 +75,9 @@ $(UNIT_OUT)/build/normalize/bench: tests/unit/dog_normalize_tb.sv $(UNIT_DEPENDS
 $(UNIT_OUT)/build/stripe/bench: tests/unit/dog_stripe_tb.sv $(UNIT_DEPENDS)
 	$(call unit_build,dog_stripe_tb,,$(UNIT_RTL))
 
+$(UNIT_OUT)/build/stripe_immigrants_lanes%/bench: tests/unit/dog_stripe_immigrants_tb.sv $(UNIT_DEPENDS)
+	$(call unit_build,dog_stripe_immigrants_tb,-GLANES=$*,$(UNIT_RTL))
+
 $(UNIT_OUT)/build/sort_counter_lanes%/bench: tests/unit/dog_sort_counter_tb.sv $(UNIT_DEPENDS)
 	$(call unit_build,dog_sort_counter_tb,-GLANES=$*,$(UNIT_RTL))
 
@@ -105,6 +113,18 @@ unit-normalize: $(UNIT_OUT)/build/normalize/bench
 unit-stripe: $(UNIT_OUT)/build/stripe/bench
 	@$(UNIT_RUN) pass stripe $(UNIT_LOGS)/stripe.log $< $(UNIT_SIM)
 	@$(UNIT_RUN) pass stripe_stall $(UNIT_LOGS)/stripe_stall.log $< $(UNIT_SIM) +stall
+
+# Each case, then the large one with gaps on both links
+unit-stripe-immigrants: $(foreach lanes,$(UNIT_IMMIGRANT_LANES),$(UNIT_OUT)/build/stripe_immigrants_lanes$(lanes)/bench)
+	@for lanes in $(UNIT_IMMIGRANT_LANES); do \
+	  bench=$(UNIT_OUT)/build/stripe_immigrants_lanes$$lanes/bench; \
+	  run=stripe_immigrants_lanes$$lanes; \
+	  for case in $(UNIT_IMMIGRANT_CASES); do \
+	    $(UNIT_RUN) pass $${run}_$$case $(UNIT_LOGS)/$${run}_$$case.log $$bench $(UNIT_SIM) +case=$$case || exit 1; \
+	  done; \
+	  $(UNIT_RUN) pass $${run}_many_gaps $(UNIT_LOGS)/$${run}_many_gaps.log $$bench $(UNIT_SIM) +case=many +gaps \
+	    || exit 1; \
+	done
 
 unit-sort-counter: $(foreach lanes,$(UNIT_LANES),$(UNIT_OUT)/build/sort_counter_lanes$(lanes)/bench)
 	@for lanes in $(UNIT_LANES); do \
@@ -151,7 +171,8 @@ unit-scan-enable:
 # Each fault is a patch applied to a copy of the RTL and the macro models.
 # The bench or proof must pass on the checkout and fail on the copy with
 # its own failure line.
-unit-benches-selftest: unit-fault-counter-forwarding unit-fault-scan-enable unit-fault-normalize-held-sum
+unit-benches-selftest: unit-fault-counter-forwarding unit-fault-scan-enable unit-fault-normalize-held-sum \
+                       unit-fault-count-pass-step
 	@echo "unit-benches-selftest: every fault was found"
 
 $(UNIT_OUT)/faults/%/applied: tests/unit/faults/%.patch $(UNIT_DEPENDS)
@@ -179,6 +200,20 @@ $(UNIT_HELD_SUM)/normalize/bench: $(UNIT_HELD_SUM)/applied tests/unit/dog_normal
 unit-fault-normalize-held-sum: unit-normalize $(UNIT_HELD_SUM)/normalize/bench
 	@$(UNIT_RUN) fail normalize_held_sum_replaced $(UNIT_HELD_SUM)/run.log \
 	  $(UNIT_HELD_SUM)/normalize/bench $(UNIT_SIM)
+
+UNIT_COUNT_PASS = $(UNIT_OUT)/faults/count_pass_steps_by_lanes
+
+$(UNIT_COUNT_PASS)/stripe_immigrants_lanes%/bench: $(UNIT_COUNT_PASS)/applied tests/unit/dog_stripe_immigrants_tb.sv
+	$(call unit_build,dog_stripe_immigrants_tb,-GLANES=$*,$(addprefix $(UNIT_COUNT_PASS)/,$(UNIT_RTL)))
+
+UNIT_COUNT_PASS_BENCHES = $(foreach lanes,$(UNIT_IMMIGRANT_LANES), \
+                            $(UNIT_COUNT_PASS)/stripe_immigrants_lanes$(lanes)/bench)
+
+unit-fault-count-pass-step: unit-stripe-immigrants $(UNIT_COUNT_PASS_BENCHES)
+	@for lanes in $(UNIT_IMMIGRANT_LANES); do \
+	  $(UNIT_RUN) fail count_pass_steps_by_lanes_lanes$$lanes $(UNIT_COUNT_PASS)/run_lanes$$lanes.log \
+	    $(UNIT_COUNT_PASS)/stripe_immigrants_lanes$$lanes/bench $(UNIT_SIM) +case=three || exit 1; \
+	done
 
 UNIT_SCAN_FAULT = $(UNIT_OUT)/faults/scan_enable_with_test_mode
 
