@@ -1292,8 +1292,12 @@ from a report, a review or a failing test. Three such changes followed,
 each with a bench run that fails without it: the exchange groups and the
 count pass beside routing (tile time, R26 and R27), the up receivers'
 reset (credits, R31) and the status on the trailer's handshake (R32), in
-commits de0e6b7 and 7901d42. The RTL of commit 7901d42 is the frozen
-design that the layout and the late change start from.
+commits de0e6b7 and 7901d42. A fourth, in commit eda0321, makes the
+count pass step past the slots that it counted at ``LANES`` 2 to 4 (the
+unit bench of immigrants) and changes no logic at ``LANES`` = 1, where
+PREDICT of both commits is proven equivalent. The RTL of commit eda0321
+is the frozen design. The partition's layout is synthesized from commit
+7901d42, and the late change starts from commit eda0321.
 
 At the freeze the outline is the one that 52% utilization of the
 partition gives (section 12.2). The placed partition fills 51.6% of its

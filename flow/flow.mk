@@ -138,9 +138,13 @@ stripe-post-route:
 # route. The post-route sessions then run again on the new route.
 STRIPE_ROUTE_ECO = $(STRIPE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl
 
+# Held nets that the ECO route frees as well. On run s18 the router left
+# an M2 short between the held net11595 and a split net of the ECO.
+STRIPE_ROUTE_ECO_NETS ?= net11595
+
 stripe-route-eco:
 	$(STRIPE_ROUTE_ECO) CORNERS=slow SIGNOFF_MODE=func ROUTE_ECO_START=5_route.odb \
-	  RUN_LOG_NAME_STEM=5_5_route_eco
+	  ROUTE_ECO_EXTRA_NETS="$(STRIPE_ROUTE_ECO_NETS)" RUN_LOG_NAME_STEM=5_5_route_eco
 	$(MAKE) --no-print-directory stripe-post-route POST_ROUTE_START=5_5_route_eco.odb
 
 stripe-final:

@@ -531,3 +531,15 @@ if {$unrouted > 0} {
   utl::error FLW 1156 "$unrouted signal nets have no routed wire after the ECO route"
 }
 write_db $::env(RESULTS_DIR)/5_5_route_eco.odb
+
+# A violation between a touched net and a held wire can stay to the last
+# iteration, since the router cannot move the held wire (run s18: an M2
+# short with a split net). Its held net is then named in
+# ROUTE_ECO_EXTRA_NETS and the stage is run again. Freeing it here with
+# its saved guides stopped the router (DRT-0218).
+set stream [open $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt]
+set markers [regexp -all {violation type:} [read $stream]]
+close $stream
+if {$markers > 0} {
+  utl::error FLW 1167 "$markers router violations remain after the ECO route (5_5_route_eco_drc.rpt)"
+}
