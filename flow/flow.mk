@@ -5,6 +5,7 @@
 STRIPE_CONFIG  := $(CURDIR)/flow/dog_stripe/config.mk
 STRIPE_WORK    := $(CURDIR)/$(BUILD)/flow/dog_stripe
 STRIPE_RESULTS := $(STRIPE_WORK)/results/asap7/dog_stripe/base
+STRIPE_REPORTS := $(STRIPE_WORK)/reports/asap7/dog_stripe/base
 STRIPE_CI_ODB  := $(STRIPE_RESULTS)/3_3_place_gp.odb
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
@@ -110,7 +111,8 @@ stripe-detail-route:
 # and the hold sessions slow down cells on short paths that have room for
 # it there, at FF and then at SS, where the spine's own d_ft sets the west
 # inputs' hold. Several slowed cells can share one setup path, so the
-# slow session runs once more. Drivers of nets with too slow a transition
+# slow session runs once more, and then also gives a delay cell on a setup
+# miss its next faster flavour where the fast sessions left it room. Drivers of nets with too slow a transition
 # then take their fastest flavour, and four sessions check. The stage
 # starts again from the filled layout.
 STRIPE_POST = $(STRIPE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/post_route_repair.tcl
@@ -119,6 +121,7 @@ POST_ROUTE_START ?= 5_3_fillcell.odb
 
 stripe-post-route:
 	cp $(STRIPE_RESULTS)/$(POST_ROUTE_START) $(STRIPE_RESULTS)/5_4_post_route.odb
+	rm -f $(STRIPE_REPORTS)/5_4_hold_slack_func.txt $(STRIPE_REPORTS)/5_4_hold_slack_shift.txt
 	$(STRIPE_POST) CORNERS=slow SIGNOFF_MODE=func  POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=5_4_post_slow_func
 	$(STRIPE_POST) CORNERS=slow SIGNOFF_MODE=shift POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=5_4_post_slow_shift
 	$(STRIPE_POST) CORNERS=fast SIGNOFF_MODE=func  POST_ROUTE_ACTION=hold   RUN_LOG_NAME_STEM=5_4_post_fast_func

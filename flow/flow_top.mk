@@ -128,6 +128,7 @@ TOP_POST = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/post_route_repair.t
 
 top-post-route:
 	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_post_route.odb
+	rm -f $(TOP_WORK)/reports/asap7/dog_top/base/5_4_hold_slack_func.txt $(TOP_WORK)/reports/asap7/dog_top/base/5_4_hold_slack_shift.txt
 	$(TOP_POST) CORNERS=slow SIGNOFF_MODE=func  POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=5_4_post_slow_func
 	$(TOP_POST) CORNERS=slow SIGNOFF_MODE=shift POST_ROUTE_ACTION=repair RUN_LOG_NAME_STEM=5_4_post_slow_shift
 	$(TOP_POST) CORNERS=fast SIGNOFF_MODE=func  POST_ROUTE_ACTION=hold   RUN_LOG_NAME_STEM=5_4_post_fast_func

@@ -174,6 +174,16 @@ proc slower_master {master} {
   return $slower
 }
 
+# The next faster flavour of a cell
+proc faster_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> base flavour]} { return "" }
+  set next [dict get {R L L SL} $flavour]
+  set faster [[ord::get_db] findMaster $base$next]
+  if {$faster eq "NULL"} { return "" }
+  return $faster
+}
+
 # ----------------------------------------------------------------------------
 # Setup by Vt swap
 # ----------------------------------------------------------------------------
@@ -250,6 +260,44 @@ if {$action eq "repair"} {
     utl::error FLW 999 "repair removed cells; only Vt swaps keep the routed layout"
   }
   utl::info FLW 989 "[expr {[llength $swaps] / 2}] cells swapped to a faster flavour in $mode"
+
+  # A delay cell on a path that still misses setup takes the next faster
+  # flavour when the fast sessions of both modes left it more hold slack
+  # than the swap can cost there. Run s18's last miss at SS (-0.7 ps) ran
+  # through a delay cell with 54 ps of hold slack at FF, and no other cell
+  # of it had a faster flavour.
+  set hold_files [list $::env(REPORTS_DIR)/5_4_hold_slack_func.txt $::env(REPORTS_DIR)/5_4_hold_slack_shift.txt]
+  if {[file exists [lindex $hold_files 0]] && [file exists [lindex $hold_files 1]]} {
+    foreach file $hold_files {
+      set stream [open $file]
+      foreach line [split [string trim [read $stream]] "\n"] {
+        lassign $line name slack
+        if {![info exists hold_slack($name)] || $slack < $hold_slack($name)} { set hold_slack($name) $slack }
+      }
+      close $stream
+    }
+    set delay_cost_ps 30.0
+    set delay_swaps {}
+    foreach path [sta::find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set name [$inst getName]
+        if {![string match HB* [[$inst getMaster] getName]] || [info exists delay_done($name)]} continue
+        set delay_done($name) 1
+        if {![info exists hold_slack($name)] || $hold_slack($name) < $delay_cost_ps} continue
+        set faster [faster_master [$inst getMaster]]
+        if {$faster eq ""} continue
+        $inst setDoNotTouch 0
+        $inst swapMaster $faster
+        lappend delay_swaps $name [$faster getName]
+      }
+    }
+    utl::info FLW 968 "[expr {[llength $delay_swaps] / 2}] delay cells on setup misses swapped to a faster flavour"
+    lappend swaps {*}$delay_swaps
+  } else {
+    utl::info FLW 969 "no hold slacks from the fast sessions yet; delay cells stay as they are"
+  }
   lassign [report_session after] setup_after hold_after
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 1
@@ -362,4 +410,26 @@ if {$action eq "slew"} {
   utl::info FLW 977 "[sta::max_slew_violation_count] slew violations left at $corner"
   report_session "after slew swaps"
   apply_swaps $swaps $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_swaps.txt
+}
+
+# ----------------------------------------------------------------------------
+# Hold slack of the delay cells for the slow session
+# ----------------------------------------------------------------------------
+
+if {$corner eq "fast"} {
+  set stream [open $::env(REPORTS_DIR)/5_4_hold_slack_$mode.txt w]
+  set listed 0
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set slack [get_property [sta::find_pin [$iterm getName]] slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        puts $stream "[$inst getName] $slack"
+        incr listed
+      }
+    }
+  }
+  close $stream
+  utl::info FLW 970 "hold slack of $listed delay cells listed for the slow session"
 }
