@@ -50,7 +50,8 @@ t13     dog_top      post-route    +7.9        0            +8.1       0        
 s16     dog_stripe   global route  +9.7        0            +4.6       0        n/a    n/a
 s16b    dog_stripe   hold sessions +10.4       0            -3.2       n/a      n/a    n/a
 s17     dog_stripe   global route  +10.1       0            +1.9       0        n/a    n/a
-s18     dog_stripe   post-route    -0.8        -0.001       -11.4      0        0      n/a
+s18     dog_stripe   sign-off      +0.4        0            +2.4       0        32     n/a
+t14     dog_top      global route  -103.9      n/a          +4.1       5,849    n/a    n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -121,4 +122,10 @@ tile time, credits and status (s17: exchange groups; s18: the RTL of
 record with the count pass beside routing, and the tree of run s16b).
 Their WNS is the flow's after the hold sessions at SS, and their hold
 that of the fast session. Run s17 stopped after global routing when the
-RTL changed again.
+RTL changed again. Run s18 went on through its route ECO, post-route
+stage and final views, and its row gives the sign-off run's slacks and
+the routing check's corner spacings (``runs/stripe_s18.rst``).
+
+Run t14 is the top on run s18's views, stopped when global routing
+failed; its WNS and hold are the flow's sessions after the hold stage
+(``runs/top_t14.rst``).

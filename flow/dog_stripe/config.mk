@@ -192,11 +192,13 @@ export POST_ROUTE_HOLD_MARGIN = 5
 # this session's timing on run s11r (-33.8 against -24.9 ps), so delay
 # cells aim at 20 ps. Sign-off judges clock slew at TT (60 ps); on run
 # s11 the slowest leaf read 88.2 ps at SS for 66.7 at TT, so 76 ps at SS
-# stands for 57.5 at TT. A slow net with more than 24 loads is split.
+# stands for 57.5 at TT. A slow net with more than 24 loads is split,
+# slow meaning 288 ps at SS: a long net read 9% more slew at FF on run s18.
 export ROUTE_ECO_HOLD_MARGIN  = 20
 export ROUTE_ECO_SETUP_MARGIN = 20
 export ROUTE_ECO_CLOCK_SLEW   = 76
 export ROUTE_ECO_SPLIT_LOADS  = 24
+export ROUTE_ECO_SPLIT_SLEW   = 288
 export ROUTE_ECO_ITERATIONS   = 64
 # The route after the ECO routes the touched nets alone, with every other
 # routed net held as special metal (held_route.tcl): run s13's 9 nets

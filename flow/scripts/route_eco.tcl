@@ -28,7 +28,7 @@ if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne "func"} {
   utl::error FLW 1141 "route_eco.tcl needs SIGNOFF_MODE=func"
 }
 foreach name {ROUTE_ECO_START ROUTE_ECO_HOLD_MARGIN ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_CLOCK_SLEW
-              ROUTE_ECO_SPLIT_LOADS ROUTE_ECO_ITERATIONS ROUTE_ECO_REROUTE} {
+              ROUTE_ECO_SPLIT_LOADS ROUTE_ECO_SPLIT_SLEW ROUTE_ECO_ITERATIONS ROUTE_ECO_REROUTE} {
   if {![info exists ::env($name)]} {
     utl::error FLW 1142 "route_eco.tcl needs $name"
   }
@@ -240,7 +240,11 @@ foreach net $slow_leaves {
 # split among buffers by place: its loads are cut into groups of that size
 # at most, along the net's longer side, and each group gets a buffer at
 # its centre. A net with fewer loads is left to the post-route stage's
-# faster flavours.
+# faster flavours. The nets are found against ROUTE_ECO_SPLIT_SLEW, below
+# the kit's 320 ps, because a long net reads more slew at FF than at SS
+# (run s18: net13129, 141 loads, 316 ps at SS and 345 ps at FF), and the
+# session's later slew counts use that limit too.
+set_max_transition $::env(ROUTE_ECO_SPLIT_SLEW) [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set text [sta::redirect_string_end]

@@ -1,0 +1,54 @@
+.. ============================================================================
+.. top_t14.rst                Top on run s18's views, to global routing
+.. ============================================================================
+
+=========================================
+Run t14: top on run s18's views (record)
+=========================================
+
+Run t14 is the top of the RTL of record laid out from synthesis on the
+views of partition run s18 before its slew margin (``make top-abstract
+top-synth top-place top-cts top-hold top-grt`` at ``TOP_CORES = 4``, one
+view a corner). It was started to judge the placement while the
+partition's sign-off ran, and stopped in global routing.
+
+1. Figures
+==========
+
+The flow's figures are listed below (one corner a session, estimated
+parasitics after placement).
+
+=============================== =====================================
+Figure                          Run t14
+=============================== =====================================
+Cells at synthesis              52,534
+Hold cells, slow func session   327
+Hold cells, fast func session   2,444 (17 more in the check rounds)
+Hold cells, fast shift session  6
+Hold at SS / FF after sessions  +16.0 / +4.1 ps
+Setup at SS after sessions      -103.9 ps, 275 endpoints
+Global route                    failed, overflow 5,849 (M2 2,064, M4 3,784)
+Global route wire               675,790 um
+=============================== =====================================
+
+2. Setup at SS
+==============
+
+The worst setup paths end at the enables of the unloader's flit clock
+gates (``u_unloader.g_flit[1].u_flit_gate.u_icg_region8/ENA`` and its
+regions): 12 logic levels from ``u_unloader.state_q[2]`` with the gate's
+clock 178 ps ahead of the launching register (637.2 against 815.5 ps),
+-103.9 ps. The unloader's section machine now updates the status on the
+trailer's handshake at the port, and its enables pass through that
+logic. Run t12 (earlier RTL) read +15.0 ps in a session of the slow
+corner alone at global route.
+
+3. Global route
+===============
+
+The router ended with 5,848 overflowing cells of the congestion report,
+5,836 of them cells with no capacity, all on M2 and M4 and all over
+``u_stripe0`` (x 100 to 300 um, y 0 to 150 um), whose abstract blocks
+those layers. Run t13 routed the same floorplan without overflow; why
+nets are now routed across ``u_stripe0`` on blocked layers was not
+found. The placement is pictured in ``runs/pictures/top_t14_grt.png``.

@@ -15,15 +15,14 @@ The picture shows `dog_top` after detailed routing (run t13, wires of M2
 to M6 drawn): the top region at the west end with the two measurement
 SRAMs, the channels, and the four partitions as abstracts under the
 grid's M6 straps. The same placement at global route, with wires hidden,
-is `runs/pictures/top_t13_grt.png`. The routed partition is pictured in
-`runs/pictures/stripe_s12_final.png` (run s12, wires hidden), and its
-worst setup path at SS in `runs/pictures/stripe_s12_worst_path.png`; run
-s15, the partition of record, is run s12 with three more cells and two
-nets routed again, and its worst path is the same one.
+is `runs/pictures/top_t13_grt.png`; both are of the earlier RTL. The
+partition of record, run s18b, is pictured in
+`runs/pictures/stripe_s18b_final.png` (final layout, wires drawn), and the
+top's placement on run s18's views in `runs/pictures/top_t14_grt.png`.
 
 ## Status
 
-The design is not signed off. The RTL of record is commit 7901d42
+The design is not signed off. The RTL of record is commit eda0321
 (specification, section 12.6). Three defects that a simulation of the
 earlier RTL showed are mended in it: the immigrant alternation held a
 neighbour back while the link whose turn it was carried nothing (tile
@@ -32,24 +31,37 @@ time up to 9,886 cycles against 9,500), every up channel lost one of its
 at the port. Exchange links now carry exchange groups of 16 read
 cycles, the immigrant count pass runs beside routing, the top's up
 receivers leave reset with the partitions' reset register, and the
-status follows the trailer's handshake. The testbench's 12 runs (three
-of them new and failing on the earlier RTL), the unit benches, the
-model's checks and both Murphi models pass on it, and so do sign-off's
-design, bench, coverage and mutants groups in CI. The sustained workload
-takes 7,971 cycles a tile and the slowest distributions found 8,684
+status follows the trailer's handshake. A fourth defect, at `LANES` 2
+to 4 only, is mended too: the count pass stepped over `LANES` entries
+when it had counted fewer, so immigrants were lost and others doubled.
+The testbench's 12 runs (three of them new and failing on the earlier
+RTL), the unit benches (with 12 new immigrant runs at 2 and 4 lanes
+that fail on the count pass before its mend), the model's checks and
+both Murphi models pass on it, and so do sign-off's design, bench,
+coverage and mutants groups in CI. The sustained workload takes 7,971
+cycles a tile and the slowest distributions found 8,684
 (`runs/bench_tile_credit_status.rst`).
 
-The partition is being laid out again on this RTL as run s18
-(`runs/stripe_s18.rst`), with the clock tree of the third utilization
-attempt (leaves of 30 registers, gates of 128, no dummy loads). It is routed in detail with 0 router violations (1 h 8 min at 14
-threads), at 54.1% of its core (0.1 points over the band). After the
-post-route stage's swaps, on extracted parasitics, setup at SS misses by
-0.8 ps on one port path (`w_dn_credit[2]`, behind a hold cell) and hold
-misses on 16 west-input paths at SS (-31.3 ps) and 5 at FF (-11.4 ps);
-the route ECO that mends such paths with delay cells was started and
-stopped unfinished at the session's end (`runs/stripe_s18.rst`).
-The top is not laid out again, and no sign-off run was made on the new
-RTL's layouts, so neither level of the design of record has a verdict.
+The partition's layout of record is run s18b (`runs/stripe_s18.rst`),
+synthesized from commit 7901d42, whose `dog_predict` differs from the
+RTL of record only in the count pass and is proven equivalent to it at
+`LANES` = 1 (`scripts/equiv_predict.sh`). It is routed in detail with 0
+router violations, and its route ECO (61 delay cells, 4 macro clock
+drivers, 14 buffers that split three slow nets) was routed among the
+held wires of the rest with 0 router violations. The post-route stage
+then met setup and hold in every session on extracted parasitics. The
+whole sign-off run on its final views
+(`runs/signoff_dog_stripe_s18b.log`) gave SIGNOFF FAIL with 26 groups
+passed, setup, hold, LVS, IR, power, equivalence and the electrical
+limits among them. Three fail and stand in `signoff/pending`: port skew
+at SS (61.9 ps against 46.9) and clock slew at TT (61.8 ps against 60),
+and 38 corner spacings (6 in the drc windows) between nets that the
+route ECO routed again and held wires. The top was laid out again on
+run s18's views as far as global routing (run t14,
+`runs/top_t14.rst`), which failed with 5,849 overflows over
+`u_stripe0`, and its setup at SS misses by 103.9 ps at the unloader's
+flit clock gates, so neither level of the design of record has a
+verdict.
 
 The layouts of the earlier RTL (commit 560d088) are kept as records:
 partition run s15 (SIGNOFF PASS, 29 groups, `runs/signoff_dog_stripe_s15b.log`),
@@ -58,8 +70,8 @@ their flat timing (`runs/flat_timing_s15_t13.txt`) and the late change's
 layout ECO on run s15, attempt 10 (`runs/eco.rst`, section 10: 684
 instances touched, 0.76% of 90,226; size, placement and LVS passed,
 equivalence failed on one register). The scripts that made them stay in
-the tree and run at commit 560d088: the partition's two route ECOs of
-runs s12 to s15 (`stripe-route-eco`, the second on the nets `net6308` and
+the tree and run at commit 560d088: the partition's second route ECO of
+runs s12 to s15 (`stripe-route-eco` on the nets `net6308` and
 `_016742_`, which `make signoff` no longer runs), and the ECO attempts on
 run s15 (`flow/eco.mk`, `eco_patch.tcl`, `eco_mend.tcl`). The late change
 itself is kept as patches in `eco/`, rebased on the new RTL, with which
@@ -71,7 +83,8 @@ RTL, the ECO, four sign-off runs and the hand-off) takes longer than one
 working session of the machine, so it was not run.
 
 The table gives each target against the latest measured result and the
-run that produced it. Runs s18 and later are on the RTL of record; runs
+run that produced it. Runs s18 and s18b are on the synthesis of commit 7901d42,
+proven equivalent to the RTL of record at one lane; runs
 s15 and t13 (marked "earlier RTL") are on the RTL of commit 560d088 and
 are records only. Sign-off figures are the command's, from the whole
 runs named; flow figures before routing rest on estimated parasitics;
@@ -79,22 +92,22 @@ SRAM paths and power rest on typical-only SRAM views and are estimates.
 
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | none on the RTL of record; earlier RTL: SIGNOFF PASS, 29 groups (s15) | none on the RTL of record; earlier RTL: SIGNOFF PASS, 30 groups (t13) | `runs/signoff_dog_stripe_s15b.log`, `runs/signoff_dog_top_t13.log` |
-| Setup at SS / TT / FF, func | no negative slack | s18: +6.6 ps at SS in the flow's hold sessions; earlier RTL: +0.6 / +98.3 / +139.2 ps (ports +9.6 ps at SS) | earlier RTL: +7.9 / +155.4 / +211.3 ps | s18 flow; sign-off on s15 and t13 |
-| Setup at SS, shift | no negative slack | s18: -8.2 ps on `e_scan_out[0]` before routing; earlier RTL: +9.6 ps | earlier RTL: +4,406.6 ps | s18 flow; sign-off on s15 and t13 |
-| Hold at SS / TT / FF | no negative slack | s18: +0.4 ps at SS and +3.6 ps at FF in the flow's hold sessions; earlier RTL: +14.7 / +11.1 / +0.9 ps | earlier RTL: +13.6 / +13.5 / +7.9 ps | s18 flow; sign-off on s15 and t13 |
+| Sign-off | SIGNOFF PASS | s18b: SIGNOFF FAIL, 26 groups pass (clocks, routing and drc fail, in `signoff/pending`); earlier RTL: SIGNOFF PASS, 29 groups (s15) | none on the RTL of record; earlier RTL: SIGNOFF PASS, 30 groups (t13) | `runs/signoff_dog_stripe_s18b.log`, `runs/signoff_dog_stripe_s15b.log`, `runs/signoff_dog_top_t13.log` |
+| Setup at SS / TT / FF, func | no negative slack | s18b: +0.4 / +98.2 / +137.0 ps (ports +15.4 ps at SS); earlier RTL: +0.6 / +98.3 / +139.2 ps | earlier RTL: +7.9 / +155.4 / +211.3 ps | sign-off on s18b, s15 and t13 |
+| Setup at SS, shift | no negative slack | s18b: +15.4 ps (ports; registers +4,248.9 ps); earlier RTL: +9.6 ps | earlier RTL: +4,406.6 ps | sign-off on s18b, s15 and t13 |
+| Hold at SS / TT / FF | no negative slack | s18b: +20.2 / +14.5 / +2.2 ps; earlier RTL: +14.7 / +11.1 / +0.9 ps | earlier RTL: +13.6 / +13.5 / +7.9 ps | sign-off on s18b, s15 and t13 |
 | Flat timing, both levels | no negative slack | earlier RTL: SS func setup +0.6 ps, hold +13.1 ps; FF func hold +0.9 ps; SS and FF shift pass | | `make flat-timing` on s15 and t13 |
-| Partition utilization | 52% | s18: 54.1% after global routing (0.1 points over the band); earlier RTL: 54.77% routed (s15) | | `make stripe-check-floorplan` on s18; `make layout-check` on s15 |
+| Partition utilization | 52% | s18b: 54.13% routed (0.13 points over the band); earlier RTL: 54.77% routed (s15) | | `layout_check.tcl` on s18, sign-off on s18b; `make layout-check` on s15 |
 | Channels | at most 12 um | 10 um (s18) | earlier RTL: 10.0 um, 9.99 um to the top region | s18 floorplan check; `make layout-check` on t13 |
-| SLVT share | at most 32% | s18: 9.1%; earlier RTL: 9.35% | earlier RTL: 3.49% | s18 floorplan check; `make layout-check` on t13 |
-| Static IR drop | 3% a rail, shared by the levels | earlier RTL: 0.793% VDD, 0.754% VSS | earlier RTL: 0.753% VDD, 0.830% VSS; sums 1.547% and 1.583% | sign-off on s15 and t13; `make ir-check` |
-| Power at TT | | earlier RTL: 127.6 mW | earlier RTL: 550.8 mW with the four partitions | sign-off on s15 and t13 |
-| DRC | none beyond a stock block's | earlier RTL: none beyond a stock block's (92 of 460 windows) | earlier RTL: none beyond a stock block's (452 of 2,256 windows) | sign-off on s15 and t13 |
-| LVS | no short or open | earlier RTL: passes | earlier RTL: passes | sign-off on s15 and t13 |
-| Router violations | none | s18: 0 after 7 iterations; earlier RTL: 0 (s15) | earlier RTL: 0 (t13) | s18 route; s15, t13 |
-| Global route overflow | none | s18: 0 (30.00% of resources, 943,497 um) | | s18 |
+| SLVT share | at most 32% | s18: 9.18% (before the ECO); earlier RTL: 9.35% | earlier RTL: 3.49% | `layout_check.tcl` on s18; `make layout-check` on t13 |
+| Static IR drop | 3% a rail, shared by the levels | s18b: 0.818% VDD, 0.773% VSS; earlier RTL: 0.793% VDD, 0.754% VSS | earlier RTL: 0.753% VDD, 0.830% VSS; sums with s15 1.547% and 1.583% | sign-off on s18, s15 and t13; `make ir-check` |
+| Power at TT | | s18b: 121.3 mW; earlier RTL: 127.6 mW | earlier RTL: 550.8 mW with the four partitions | sign-off on s18b, s15 and t13 |
+| DRC | none beyond a stock block's | s18b: 6 corner-to-corner spacings (M2 1, M3 5) in the windows drawn; earlier RTL: none beyond a stock block's | earlier RTL: none beyond a stock block's (452 of 2,256 windows) | sign-off on s18b, s15 and t13 |
+| LVS | no short or open | s18b: passes; earlier RTL: passes | earlier RTL: passes | sign-off on s18b, s15 and t13 |
+| Router violations | none | s18b: 0 from the router after the route ECO, 38 corner spacings in sign-off's routing check; earlier RTL: 0 (s15) | earlier RTL: 0 (t13) | s18b route ECO and sign-off; s15, t13 |
+| Global route overflow | none | s18: 0 (30.00% of resources, 943,497 um) | t14: 5,849 (M2 2,064, M4 3,784), all over `u_stripe0` | s18, t14 |
 | Spine delay d_ft | taken by the budgets at each corner | earlier RTL: 135.1 / 106.5 / 88.8 ps at SS / TT / FF (s13 and s15 views); the SDC takes 136.1, 106.5 and 88.8 ps | | s13 and s15 views |
-| Cells | about 25,000 a partition, 15,000 top | 79,736 at synthesis (s18) | 52,534 at synthesis | s18; CI synthesis of 7901d42 |
+| Cells | about 25,000 a partition, 15,000 top | 79,736 at synthesis (s18, commit 7901d42; 79,500 for commit eda0321, not laid out) | 52,534 at synthesis | s18 and a synthesis of eda0321; CI synthesis |
 | Tile time | 9,500 cycles at one lane | | 7,971 (workload), 8,684 (slowest distributions found) | bench `test=workload`, `test=tile_time` |
 | Latency top to partition | at most 6 cycles | | 4 to `u_stripe3` | `make latency-check` on the synthesis of 7901d42 |
 | Latency between partitions | at most 4 cycles | 1 | | `make latency-check` on the synthesis of 7901d42 |
@@ -109,21 +122,24 @@ review table (R1 to R34); the bit-exact model with its eleven vector cases;
 the RTL of both levels with the testbench, whose 12 runs pass on it,
 coverage and mutants in CI; the tile time at one lane (7,971 cycles, the
 slowest distributions found 8,684); the up channels' 8 credits after
-reset; the status on the trailer's handshake; two Murphi models on the
-current rules; the reset simulation and the latency check on the RTL of
-record; the project's checks with their bad inputs; the unit benches in
-CI; the late change's patches rebased on the RTL of record, with the
-changed design's design and bench groups passing.
+reset; the status on the trailer's handshake; the count pass at 2 to 4
+lanes; two Murphi models on the current rules; the reset simulation and
+the latency check on the RTL of record; the project's checks with their
+bad inputs; the unit benches in CI; the late change's patches rebased on
+the RTL of record, with the changed design's design and bench groups
+passing.
 
-Open: the partition's layout on the RTL of record (run s18, routed, with setup -0.8 ps and hold misses after the post-route stage),
-its post-route stage, final views and sign-off run; the top's layout
-(abstract, placement, tree, hold, route, post-route and final on run
-s18's views) and its sign-off run; flat timing, the drop split and scan
+Open: the partition's sign-off on the RTL of record (run s18b fails port
+skew at SS, clock slew at TT, and 38 corner spacings that the held route
+of its ECO leaves); the top's layout on that partition (run t14, started
+from run s18's views, failed in global routing with 5,849 overflows over
+`u_stripe0` and misses setup at SS by 103.9 ps at the unloader's flit
+clock gates) and its sign-off run; flat timing, the drop split and scan
 shift simulation on those layouts; the late change's layout ECO on the
 new partition, the top on the changed partition, their sign-off and the
-hand-off of the changed design; release 1.0. The partition's utilization
-(54.1% after global routing in run s18, four attempts) stands in
-`signoff/pending`.
+hand-off of the changed design; release 1.0. The partition's
+utilization (54.13% routed in run s18b, four attempts) stands in
+`signoff/pending` with the three failing sign-off groups.
 
 CI: `.ci/run` passed in a clean clone with an empty HOME on commit
 b85811d in 15 min 9 s (6 jobs, beside the partition's post-route stage)
@@ -164,19 +180,30 @@ Weaknesses found and not yet answered:
   obstructions are both fixed shapes to the router, which is the likely
   reason (not confirmed in its source). The held route needs about 20.5
   GB at 2 threads.
-- Detailed routing of the partition takes about two hours at 14 threads
-  and 38 GB (run s11). The router keeps a routed net's wires in its first
-  three iterations but visits every window in each, and on run s11s it
-  read a million violations and held 40 GB for 51 touched nets, so the
-  route ECO (`route_eco.tcl`) routes the whole partition again from its
-  guides. Any fix that adds a cell after routing costs a full route; the
-  post-route stage fixes by Vt swaps alone.
+- Detailed routing of the partition takes 1 h 8 min at 14 threads and
+  37.3 GB (run s18). The route ECO (`route_eco.tcl`) therefore routes its
+  touched nets among the held wires of the rest, which the router reads
+  as special metal: it does not check corner spacing against them, so
+  sign-off's routing and drc groups found 32 and 5 corner spacings on run
+  s18 where the router reported none, and a violation against a held
+  wire stays to the last iteration. The held net of such a violation is
+  named by hand in `STRIPE_ROUTE_ECO_NETS` (run s18: `net11595`), since
+  the router refused the net's saved guides when it was freed after the
+  route (DRT-0218).
+- The route ECO looks for slow nets at SS against 288 ps, below the
+  kit's 320 ps, because a long net read 9% more slew at FF than at SS;
+  the margin rests on that one net (run s18).
+- The post-route stage gives a delay cell on a setup miss its next faster
+  flavour when the fast sessions leave it at least 30 ps of hold slack;
+  the 30 ps is the hold sessions' own swap cost, and the one swap so far
+  cost 8 ps at FF (run s18).
 - The post-route hold swaps judge setup at SS from each cell's own worst
   slack, so several slowed cells on one setup path can together break it
   (-4.7 ps on one path in run s11r); a second slow session mends it.
 - The flow's hold sessions time the west inputs' short port paths with
   estimated parasitics, which read them longer than the extraction does:
-  four of them miss hold after routing.
+  16 of them missed hold at SS after routing on run s18, which the route
+  ECO mends with delay cells.
 - The rtl check on run s11r leaves 38 of 58,075 compare points (the
   counter bank's `group` registers and four of the resampler's
   `particle_issued_q`) to 20,000 random cycles rather than a proof.
@@ -185,7 +212,13 @@ Weaknesses found and not yet answered:
   vector file is missing. `tests/unit/run_bench.sh` therefore takes the
   last `BENCH PASS` line and fails a run on any `%Warning`. The stripe
   bench fixes `LANES` at 2 in a local parameter, so it runs at two lanes
-  only, and its stand-in mode is not run.
+  only, checks cell records only in its stand-in mode, and that mode is
+  not run; it did not find the count pass's step at 2 lanes.
+- The immigrant bench (`tests/unit/dog_stripe_immigrants_tb.sv`) runs at 2
+  and 4 lanes in CI, one tile, on stripe 1 only, without births or stalls
+  on the up channel, and with at most 1,024 immigrants. Runs at 1 and 3
+  lanes passed once outside CI. Nothing in the RTL checks that the count
+  pass has counted every kept immigrant when PREDICT ends.
 - The directed case `scale` and the late change's case
   `conflict_threshold` (in `eco/`) draw from one seed (0x5EED0008).
 - The kept scale product's (`dog_scale_product`) equality with `*`
