@@ -218,5 +218,8 @@ Hold at output ports      +60.2 ps     +24.4 ps     +2.2 ps
 The drop is 0.818% on VDD and 0.773% on VSS, the power at TT 121.3 mW,
 the core 54.13% filled, the wire 786,250 um, and LVS, equivalence, the
 rtl check, gate-level simulation and mutants pass. The routed layout
-holds 3,893 delay cells, 61 of them from the route ECO. The final layout
+holds 3,893 delay cells, 61 of them from the route ECO. ``make
+scan-sim-stripe`` on the final netlist passed (32 segments, 18,148
+flops), and ``layout_check.tcl`` on the final layout read 9.18% SLVT
+cells and 54.13% of the core filled (the utilization item fails). The final layout
 is pictured in ``runs/pictures/stripe_s18b_final.png``.

@@ -49,6 +49,17 @@ corner alone at global route.
 The router ended with 5,848 overflowing cells of the congestion report,
 5,836 of them cells with no capacity, all on M2 and M4 and all over
 ``u_stripe0`` (x 100 to 300 um, y 0 to 150 um), whose abstract blocks
-those layers. Run t13 routed the same floorplan without overflow; why
-nets are now routed across ``u_stripe0`` on blocked layers was not
-found. The placement is pictured in ``runs/pictures/top_t14_grt.png``.
+those layers. They name 21 nets. Each runs from the east edge of the
+top region (x about 96 um) across ``u_stripe0`` to cells that the
+placer put in the channel between ``u_stripe0`` and ``u_stripe1`` (x
+about 304 um): registers, clock gates and scan enables of the top's
+down queue for stripe 2 (``g_down[2].u_queue``) and the repair's wire
+buffers in front of them. Run t13 routed the same floorplan without
+overflow. Why the placer moved those cells there was not found. The placement is pictured in
+``runs/pictures/top_t14_grt.png``.
+
+A trial that put placement blockages over the three channels between
+partitions (``top_macro_placement.tcl``) stopped in global placement:
+the placer diverged (GPL-0307). The cells in the channel east of
+``u_stripe0`` are so likely an overflow of the top region itself, which
+run t14's synthesis fills with 52,534 cells. The trial is not kept.

@@ -97,9 +97,9 @@ SRAM paths and power rest on typical-only SRAM views and are estimates.
 | Setup at SS, shift | no negative slack | s18b: +15.4 ps (ports; registers +4,248.9 ps); earlier RTL: +9.6 ps | earlier RTL: +4,406.6 ps | sign-off on s18b, s15 and t13 |
 | Hold at SS / TT / FF | no negative slack | s18b: +20.2 / +14.5 / +2.2 ps; earlier RTL: +14.7 / +11.1 / +0.9 ps | earlier RTL: +13.6 / +13.5 / +7.9 ps | sign-off on s18b, s15 and t13 |
 | Flat timing, both levels | no negative slack | earlier RTL: SS func setup +0.6 ps, hold +13.1 ps; FF func hold +0.9 ps; SS and FF shift pass | | `make flat-timing` on s15 and t13 |
-| Partition utilization | 52% | s18b: 54.13% routed (0.13 points over the band); earlier RTL: 54.77% routed (s15) | | `layout_check.tcl` on s18, sign-off on s18b; `make layout-check` on s15 |
+| Partition utilization | 52% | s18b: 54.13% routed (0.13 points over the band); earlier RTL: 54.77% routed (s15) | | `layout_check.tcl` and sign-off on s18b; `make layout-check` on s15 |
 | Channels | at most 12 um | 10 um (s18) | earlier RTL: 10.0 um, 9.99 um to the top region | s18 floorplan check; `make layout-check` on t13 |
-| SLVT share | at most 32% | s18: 9.18% (before the ECO); earlier RTL: 9.35% | earlier RTL: 3.49% | `layout_check.tcl` on s18; `make layout-check` on t13 |
+| SLVT share | at most 32% | s18b: 9.18%; earlier RTL: 9.35% | earlier RTL: 3.49% | `layout_check.tcl` on s18b; `make layout-check` on t13 |
 | Static IR drop | 3% a rail, shared by the levels | s18b: 0.818% VDD, 0.773% VSS; earlier RTL: 0.793% VDD, 0.754% VSS | earlier RTL: 0.753% VDD, 0.830% VSS; sums with s15 1.547% and 1.583% | sign-off on s18, s15 and t13; `make ir-check` |
 | Power at TT | | s18b: 121.3 mW; earlier RTL: 127.6 mW | earlier RTL: 550.8 mW with the four partitions | sign-off on s18b, s15 and t13 |
 | DRC | none beyond a stock block's | s18b: 6 corner-to-corner spacings (M2 1, M3 5) in the windows drawn; earlier RTL: none beyond a stock block's | earlier RTL: none beyond a stock block's (452 of 2,256 windows) | sign-off on s18b, s15 and t13 |
@@ -111,7 +111,7 @@ SRAM paths and power rest on typical-only SRAM views and are estimates.
 | Tile time | 9,500 cycles at one lane | | 7,971 (workload), 8,684 (slowest distributions found) | bench `test=workload`, `test=tile_time` |
 | Latency top to partition | at most 6 cycles | | 4 to `u_stripe3` | `make latency-check` on the synthesis of 7901d42 |
 | Latency between partitions | at most 4 cycles | 1 | | `make latency-check` on the synthesis of 7901d42 |
-| Scan | 16 + 16 segments, 17 chains | s18: 32 segments, 18,148 flops placed; earlier RTL: shift simulation passes on the final netlist (s14) | earlier RTL: 17 chains, 83,980 flops, passes (t13 with s15) | s18 floorplan check; `make scan-sim-stripe scan-sim-top` |
+| Scan | 16 + 16 segments, 17 chains | s18b: shift simulation passes on the final netlist, 32 segments, 18,148 flops; earlier RTL: passes (s14) | earlier RTL: 17 chains, 83,980 flops, passes (t13 with s15) | `make scan-sim-stripe` on s18b; `make scan-sim-stripe scan-sim-top` on s14, t13 |
 | Reset | no control output unknown | | passes (three resets) on the RTL of record | `make reset-sim` |
 | ECO instances | at most 3% of the partition's | earlier RTL: attempt 10, 684 touched, 0.76% of 90,226 | | `make eco-count` on attempt 10 |
 
@@ -142,9 +142,11 @@ utilization (54.13% routed in run s18b, four attempts) stands in
 `signoff/pending` with the three failing sign-off groups.
 
 CI: `.ci/run` passed in a clean clone with an empty HOME on commit
-b85811d in 15 min 9 s (6 jobs, beside the partition's post-route stage)
-and on 7901d42 in 14 min 45 s; later commits change records only. Its longest chain is the top's
-function groups (790 s: bench 100 s, coverage 139 s, mutants 788 s).
+91d2e00 in 13 min 58 s (6 jobs, beside the top's placement trial), on
+a53d5aa (the count pass mend and its unit bench) in 14 min 6 s, and on
+7901d42 in 14 min 45 s; later commits change records only. Its longest
+chain is the top's
+function groups (765 s on 91d2e00).
 
 Weaknesses found and not yet answered:
 
