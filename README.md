@@ -145,8 +145,7 @@ CI: `.ci/run` passed in a clean clone with an empty HOME on commit
 91d2e00 in 13 min 58 s (6 jobs, beside the top's placement trial), on
 a53d5aa (the count pass mend and its unit bench) in 14 min 6 s, and on
 7901d42 in 14 min 45 s; later commits change records only. Its longest
-chain is the top's
-function groups (765 s on 91d2e00).
+chain is the top's function groups (765 s on 91d2e00).
 
 Weaknesses found and not yet answered:
 
