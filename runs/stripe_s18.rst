@@ -175,9 +175,14 @@ registers to gated groups whose gate hangs below delay buffers of the
 gate tree: the east receiver's ``u_east_rx.in_data_q`` registers are
 clocked at about 420 ps, behind the delay buffers ``delaybuf_14_clk``
 and ``delaybuf_13_clk`` (36 to 38 ps each) and two buffer levels below
-their gate. Why the tree builder put those delay buffers there was not
-found. The earlier tree (builder's arguments, gates of 64 registers)
-held port skew to 24.4 ps at SS on run s14.
+their gate. The tree stage's own balance reported the spread before
+routing: ``461 delay buffers; leaves from -11.8 to +67.3 ps of the
+target, 247 later than 12 ps`` (FLW-1024, target 378.2 ps), so the
+balance delays early leaves but leaves late ones as the builder made
+them. Why the builder's latency balancing (36 delay buffers, CTS-0036)
+put delay buffers ahead of that gate was not found. The earlier tree
+(builder's arguments, gates of 64 registers) held port skew to 24.4 ps
+at SS on run s14.
 
 7. Run s18b: slew margin and sign-off
 =====================================

@@ -142,7 +142,7 @@ utilization (54.13% routed in run s18b, four attempts) stands in
 `signoff/pending` with the three failing sign-off groups.
 
 CI: `.ci/run` passed in a clean clone with an empty HOME on commit
-91d2e00 in 13 min 58 s (6 jobs, beside the top's placement trial), on
+97db597 in 14 min 53 s and 91d2e00 in 13 min 58 s (6 jobs), on
 a53d5aa (the count pass mend and its unit bench) in 14 min 6 s, and on
 7901d42 in 14 min 45 s; later commits change records only. Its longest
 chain is the top's function groups (765 s on 91d2e00).
