@@ -136,13 +136,14 @@ stripe-post-route:
 	cp $(STRIPE_RESULTS)/5_4_post_route.odb $(STRIPE_RESULTS)/5_route.odb
 
 # Cell ECO on the routed layout (route_eco.tcl): what the swaps leave,
-# delay cells on short paths, splits of slow nets and larger clock leaf
-# drivers, each with the rest of the layout locked, then an incremental
-# route. The post-route sessions then run again on the new route.
+# delay cells on short paths, splits of slow nets, larger clock leaf
+# drivers and late clock branches without their delay buffer, each with
+# the rest of the layout locked, then a route (ROUTE_ECO_REROUTE). The
+# post-route sessions then run again on the new route.
 STRIPE_ROUTE_ECO = $(STRIPE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl
 
-# Held nets that the ECO route frees as well. On run s18 the router left
-# an M2 short between the held net11595 and a split net of the ECO.
+# Held nets that a held ECO route frees as well. On run s18 the router
+# left an M2 short between the held net11595 and a split net of the ECO.
 STRIPE_ROUTE_ECO_NETS ?= net11595
 
 stripe-route-eco:

@@ -191,20 +191,23 @@ export POST_ROUTE_HOLD_MARGIN = 5
 # its own extraction. Sign-off read the west inputs' hold 9 ps worse than
 # this session's timing on run s11r (-33.8 against -24.9 ps), so delay
 # cells aim at 20 ps. Sign-off judges clock slew at TT (60 ps); on run
-# s11 the slowest leaf read 88.2 ps at SS for 66.7 at TT, so 76 ps at SS
-# stands for 57.5 at TT. A slow net with more than 24 loads is split,
+# s18b the slowest leaf read 76.0 ps at SS for 61.8 at TT, so 70 ps at SS
+# stands for about 57 at TT. A slow net with more than 24 loads is split,
 # slow meaning 288 ps at SS: a long net read 9% more slew at FF on run s18.
+# A builder's delay buffer comes out where its branch lies more than 30
+# ps after the mean register clock (port skew at SS is held to 46.9 ps).
 export ROUTE_ECO_HOLD_MARGIN  = 20
 export ROUTE_ECO_SETUP_MARGIN = 20
-export ROUTE_ECO_CLOCK_SLEW   = 76
+export ROUTE_ECO_CLOCK_SLEW   = 70
+export ROUTE_ECO_LATE_CLOCK   = 30
 export ROUTE_ECO_SPLIT_LOADS  = 24
 export ROUTE_ECO_SPLIT_SLEW   = 288
 export ROUTE_ECO_ITERATIONS   = 64
-# The route after the ECO routes the touched nets alone, with every other
-# routed net held as special metal (held_route.tcl): run s13's 9 nets
-# routed to 0 violations in a few minutes. The router's own incremental
-# mode read a million violations at 30% of its first iteration on run
-# s11s (40 GB), and ROUTE_ECO_REROUTE = all, which routes the partition
-# again from its guides, took 1 h 48 min at 14 threads (run s12).
-export ROUTE_ECO_REROUTE      = held
+# The route after the ECO routes the whole partition again from its
+# guides. A held route (ROUTE_ECO_REROUTE = held, held_route.tcl) routes
+# the touched nets alone among the rest as special metal, which the
+# router does not check for corner spacing: run s18b's 153 nets left 38
+# such spacings to sign-off. The full route took 1 h 48 min at 14 threads
+# on run s12.
+export ROUTE_ECO_REROUTE      = all
 

@@ -1,22 +1,20 @@
 # ============================================================================
-# route_eco.tcl              Cell ECO on the routed partition: delay cells on
-#                            short paths, slow nets split, clock leaf drivers
-#                            raised, then an incremental route
+# route_eco.tcl              Cell and clock ECO on the routed partition
 # ============================================================================
 
 # The post-route stage mends by Vt swaps alone, which keep every wire. What
 # a swap cannot mend needs cells, so a new route: a path that is short with
 # no cell left to slow (a west input through one port buffer to its
-# register), a net whose loads lie too far apart for its driver, and a
-# clock leaf whose sinks see too slow an edge. The session times the
-# routed layout at the slow corner with its own extraction, as the
-# post-route stage does, makes those edits with every other cell locked,
-# and routes again: the nets of new, moved or rewired cells lose their
-# wires, and the router keeps the rest as it finds them.
+# register), a net whose loads lie too far apart for its driver, a clock
+# leaf whose sinks see too slow an edge, and a clock branch that a delay
+# buffer of the tree builder makes late. The session times the routed
+# layout at the slow corner with its own extraction, as the post-route
+# stage does, makes those edits with every other cell locked, and routes
+# again as ROUTE_ECO_REROUTE says.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# One corner a session. The slow session mends all three kinds; a fast
+# One corner a session. The slow session mends every kind; a fast
 # session (a top, whose forwarded clocks must be timed one corner at a
 # time) places delay cells alone and reads setup at SS from the slack
 # list that the post-route stage's slow session wrote.
@@ -28,7 +26,8 @@ if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne "func"} {
   utl::error FLW 1141 "route_eco.tcl needs SIGNOFF_MODE=func"
 }
 foreach name {ROUTE_ECO_START ROUTE_ECO_HOLD_MARGIN ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_CLOCK_SLEW
-              ROUTE_ECO_SPLIT_LOADS ROUTE_ECO_SPLIT_SLEW ROUTE_ECO_ITERATIONS ROUTE_ECO_REROUTE} {
+              ROUTE_ECO_SPLIT_LOADS ROUTE_ECO_SPLIT_SLEW ROUTE_ECO_ITERATIONS ROUTE_ECO_REROUTE
+              ROUTE_ECO_LATE_CLOCK} {
   if {![info exists ::env($name)]} {
     utl::error FLW 1142 "route_eco.tcl needs $name"
   }
@@ -126,18 +125,107 @@ proc master_named {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Late clock branches
+# ----------------------------------------------------------------------------
+
+# The tree builder balances a gated branch against the rest with delay
+# buffers ahead of its gate, and can overshoot: on run s18 delaybuf_13_clk
+# fed three gates whose registers, the east receiver's inputs among them,
+# came 60 to 90 ps after the mean (port skew 61.9 ps at SS). Such a buffer
+# is taken out, its loads joined to its input net, where some sink below
+# it lies more than ROUTE_ECO_LATE_CLOCK ps after the mean register clock
+# and none would then lie more than that ahead of it. The deepest buffers
+# go first.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set next [[$load findITerm GCLK] getNet]
+    } elseif {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+      set next [[$load findITerm Y] getNet]
+    } else {
+      lappend sinks $iterm
+      continue
+    }
+    if {$next ne "NULL"} { lappend sinks {*}[clock_sinks $next] }
+  }
+  return $sinks
+}
+proc pin_arrival {iterm} {
+  return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+}
+
+set late_limit $::env(ROUTE_ECO_LATE_CLOCK)
+set bypassed {}
+if {$corner eq "slow"} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  set mean [expr {$total / max(1, $count)}]
+  utl::info FLW 1176 [format "mean register clock %.1f ps at SS over %d registers" $mean $count]
+
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend candidates [list $inst [pin_arrival [$inst findITerm A]]]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    set inst [lindex $entry 0]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set sinks [clock_sinks $output]
+    if {![llength $sinks]} continue
+    set arrivals [lmap iterm $sinks { pin_arrival $iterm }]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set shift [expr {[pin_arrival [lindex $loads 0]] - [pin_arrival [$inst findITerm A]]}]
+    if {$latest <= $mean + $late_limit || $earliest - $shift < $mean - $late_limit} continue
+    set name [$inst getName]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend bypassed $name
+    set after [tcl::mathfunc::max {*}[lmap iterm $sinks { pin_arrival $iterm }]]
+    puts $record "removed $name clock [$input getName] [llength $loads] loads"
+    utl::info FLW 1177 [format "%s taken out: %d loads to %s, %d sinks from %.1f to %.1f ps, latest %.1f to %.1f ps" \
+      $name [llength $loads] [$input getName] [llength $sinks] $earliest $latest $latest $after]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock leaf drivers
 # ----------------------------------------------------------------------------
 
 # A register clock pin whose edge is slower than ROUTE_ECO_CLOCK_SLEW (ps,
 # slow corner) takes a larger driver on its leaf, one size a round, in
 # the same flavour, so that the leaf's arrival moves as little as it can.
+# Inputs of the tree's own buffers and gates are not judged: on run s18b
+# a branch net fed ten leaf buffers at 90.5 ps, and sign-off judges
+# register and SRAM clock pins.
 set leaf_sizes {BUFx12 BUFx16f BUFx24}
 proc slowest_sink {net} {
   set worst 0.0
   set where ""
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} continue
     set pin [sta::find_pin [$iterm getName]]
     if {$pin eq "NULL" || $pin eq ""} continue
     set slew [get_property $pin slew_max]
