@@ -130,6 +130,7 @@ export MAX_ROUTING_LAYER      = M7
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_cells_west.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/place_repair.tcl
 # At 0.50 the global placer left 22 cells that drive u_stripe0's west pins
 # up to 23 um inside the partition's outline; the nearest free rows lie
