@@ -52,6 +52,7 @@ s16b    dog_stripe   hold sessions +10.4       0            -3.2       n/a      
 s17     dog_stripe   global route  +10.1       0            +1.9       0        n/a    n/a
 s18     dog_stripe   sign-off      +0.4        0            +2.4       0        32     n/a
 t14     dog_top      global route  -103.9      n/a          +4.1       5,849    n/a    n/a
+t14b    dog_top      global route  -53.5       n/a          -9.0       0        n/a    n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -129,3 +130,6 @@ the routing check's corner spacings (``runs/stripe_s18.rst``).
 Run t14 is the top on run s18's views, stopped when global routing
 failed; its WNS and hold are the flow's sessions after the hold stage
 (``runs/top_t14.rst``).
+Run t14b is run t14's global placement with the top cells inside
+``u_stripe0``'s outline moved west, taken through global routing (same
+record, section 4).

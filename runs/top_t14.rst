@@ -63,3 +63,52 @@ partitions (``top_macro_placement.tcl``) stopped in global placement:
 the placer diverged (GPL-0307). The cells in the channel east of
 ``u_stripe0`` are so likely an overflow of the top region itself, which
 run t14's synthesis fills with 52,534 cells. The trial is not kept.
+
+4. Cause of the overflow, and run t14b
+======================================
+
+Censuses of run t14's saved databases in 10 um bands disprove the
+overflow of the top region. After global placement the region's free
+rows were 43.4% filled (7,263 of about 16,725 um2), below the density
+target of 0.50, and 269 top cells still lay inside ``u_stripe0``'s
+outline, some 164 um deep (x 200 to 274 um). Global placement starts
+every cell at the core centre (x about 467 um, inside ``u_stripe1``) and
+stops at 10% overflow. The cells were mostly entry registers of
+``g_down[2].u_queue`` with their muxes and scan enables, whose other
+pins are all top cells at x 83 to 95 um. Repair then put wire buffers on
+their long nets, still inside the outline, and the legalizer moved each
+cell to the nearest free row, which past x = 208 um is the channel at x
+= 306 um (30 cells, the farthest 104.2 um). In run t12 the stragglers
+lay at most 23 um inside and went west.
+
+``top_cells_west.tcl`` (``POST_GLOBAL_PLACE_TCL``) now moves every top
+cell whose centre lies inside a partition's outline to the top region's
+east edge at its own height, except cells with a net to a partition
+other than ``u_stripe0`` (865 ties at the far ends). Run t14b applied it
+to run t14's ``3_3_place_gp.odb`` (266 cells, 14,638 um in all) and ran
+repair, legalization, the tree, the hold sessions and global routing
+from there, calling the flow's stages directly at 4 threads. Whether a
+fresh global placement gives the same database was not checked.
+
+The table compares the two runs.
+
+=============================== ============== ==============
+Figure                          Run t14        Run t14b
+=============================== ============== ==============
+Largest legalizer move          104.2 um       32.7 um
+Cells in the channels           30             0
+Global route overflow           5,849          0
+Global route wire               675,790 um     661,237 um
+Setup at SS after sessions      -103.9 ps, 275 -53.5 ps, 18
+Hold at SS / FF after sessions  +16.0 / +4.1   +10.1 / -9.0 ps
+=============================== ============== ==============
+
+Run t14b's layer usage was M2 30.2%, M3 30.9%, M4 25.7%, M5 17.2%, M6
+15.0% and M7 8.3%. Its 18 setup misses all end at the enables of the
+copies of ``u_unloader.g_flit[1].u_flit_gate``: the launching
+``state_q[2]`` is clocked at 706.9 ps through 18 delay buffers of the
+register tree, the gate's clock pin at 540.4 ps through 15 delay buffers
+of the gate tree, and the two branches part at the clock port, so no
+pessimism is removed. Each copy clocks about 8 registers through two
+buffers below the gate, and one OR gate drives the enables of all 16
+copies over 59 x 56 um. The two hold misses at FF were not traced.
