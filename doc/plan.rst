@@ -1245,8 +1245,12 @@ clock's leaves are balanced among themselves, and the builder's dummy
 loads on a leaf net are ignored. The target is the clock's mean register
 clock; a target above it (run s8) delayed most leaves, and their load on
 the nets above made the late leaves later still. Late leaves are
-reported and left. The
-targets and the figures of run s7 (slow corner, estimated parasitics
+reported and left. After
+routing, the route ECO takes out a delay buffer of the builder where a
+sink below it lies more than 30 ps after the mean register clock and
+none would then lie more than 30 ps ahead of it (run s19:
+``delaybuf_13_clk``, whose three gates clocked port registers 60 to 90
+ps late). The targets and the figures of run s7 (slow corner, estimated parasitics
 after the tree) are listed below.
 
 =================================== ============== ======================
@@ -1259,11 +1263,14 @@ Leaves delayed                                     259 (264 buffers)
 Clock gates                                        296
 =================================== ============== ======================
 
-The top's tree is built the same way, with ICGx4 LVT gates
-(``ICGx4_ASAP7_75t_L``), and buffers are then added in front of
+The top's tree is built the same way, with the same SLVT gates, and
+buffers are then added in front of
 ``u_stripe0``'s ``w_clk`` until the partition's mean register clock
 lies d_ft after the mean of the top's channel registers at the slow
 corner. The partition's views give its insertion and d_ft at each corner.
+A top gate copy that clocks at most 36 registers within 25 um then
+drives them without tree buffers, and the top's leaves are balanced
+again, so that the gate's own clock pin is delayed (run t15).
 The figures of the partition's views are listed below: run s6 from its
 routed database with the extracted SPEF, run s7 from its clocked
 database.
@@ -1277,6 +1284,8 @@ Insertion L (ps), s7 clocked    348.0      261.0      211.5
 Spine delay d_ft (ps), s7       136.1      106.2      88.1
 Insertion L (ps), s15 routed    331.7      250.3      204.0
 Spine delay d_ft (ps), s15      135.1      106.5      88.8
+Insertion L (ps), s19 routed    329.9      249.2      203.2
+Spine delay d_ft (ps), s19      128.2      100.5      83.5
 =============================== ========== ========== ==========
 
 The spine delay is more than twice the 60 ps first planned, so the

@@ -73,9 +73,12 @@ top-place:
 # Clock tree, routing and GDS
 # ============================================================================
 
+# Small clock gates then drive their registers directly and the tree is
+# balanced again (top_gate_leaves.tcl), in a session of its own.
 top-cts:
 	cp flow/sdc/dog_top.sdc $(TOP_RESULTS)/3_place.sdc
 	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_gate_leaves.tcl RUN_LOG_NAME_STEM=4_2_gate_leaves
 
 # Hold at one corner a session, since forwarded clocks mix corners when
 # both are loaded: the slow corner first, then the fast one with margin in

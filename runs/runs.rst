@@ -53,6 +53,7 @@ s17     dog_stripe   global route  +10.1       0            +1.9       0        
 s18     dog_stripe   sign-off      +0.4        0            +2.4       0        32     n/a
 t14     dog_top      global route  -103.9      n/a          +4.1       5,849    n/a    n/a
 t14b    dog_top      global route  -53.5       n/a          -9.0       0        n/a    n/a
+s19     dog_stripe   sign-off      +1.4        0            +0.7       0        0      n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -130,6 +131,13 @@ the routing check's corner spacings (``runs/stripe_s18.rst``).
 Run t14 is the top on run s18's views, stopped when global routing
 failed; its WNS and hold are the flow's sessions after the hold stage
 (``runs/top_t14.rst``).
+
 Run t14b is run t14's global placement with the top cells inside
 ``u_stripe0``'s outline moved west, taken through global routing (same
 record, section 4).
+
+Run s19 is run s18's route taken again through the post-route stage and
+a route ECO that takes the builder's delay buffer out of late clock
+branches and routes the whole partition again; its row gives the
+sign-off run's slacks (hold at FF) and the routing check's count
+(``runs/stripe_s19.rst``).

@@ -1,17 +1,17 @@
 name,figure,value
 dog_stripe,bench_tile_cycles,7971
-dog_stripe,cell_area_um2,13890.4
+dog_stripe,cell_area_um2,13890.2
 dog_stripe,core_area_um2,43745.9
 dog_stripe,die_area_um2,44688
 dog_stripe,excepted_endpoints,32
 dog_stripe,exceptions,3
-dog_stripe,hold_slack_ns,0.002151
+dog_stripe,hold_slack_ns,0.000749
 dog_stripe,period_ns,0.9375
-dog_stripe,power_mw,121.318
-dog_stripe,setup_slack_ns,0.000386
+dog_stripe,power_mw,121.337
+dog_stripe,setup_slack_ns,0.001424
 dog_stripe,synth_cells,79722
 dog_stripe,timed_endpoints,77664
-dog_stripe,wire_length_um,786250
+dog_stripe,wire_length_um,786147
 dog_top,bench_tile_cycles,8944
 dog_top,cell_area_um2,9167.6
 dog_top,core_area_um2,213088

@@ -184,7 +184,14 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export CLOCK_GATES_TCL        = $(FLOW_SCRIPTS)/clock_gates.tcl
 export GATE_SINKS             = 64
 export GATE_SPAN_UM           = 25
-export GATE_CELL              = ICGx4_ASAP7_75t_L
+# The partition's SLVT gate, whose enable setup at SS is 8 ps shorter
+export GATE_CELL              = ICGx4_ASAP7_75t_SL
+# Gate copies with at most GATE_LEAF_SINKS registers within
+# GATE_LEAF_SPAN_UM drive them without tree buffers, so that the balance
+# delays the gate itself. The unloader's flit gates clock 2 to 35
+# registers within 24 um each.
+export GATE_LEAF_SINKS        = 36
+export GATE_LEAF_SPAN_UM      = 25
 export CLOCK_BALANCE_TCL      = $(FLOW_SCRIPTS)/clock_balance.tcl
 export BALANCE_TOLERANCE_PS   = 12
 export CTS_REPAIR_DESIGN      = 1

@@ -16,8 +16,8 @@ to M6 drawn): the top region at the west end with the two measurement
 SRAMs, the channels, and the four partitions as abstracts under the
 grid's M6 straps. The same placement at global route, with wires hidden,
 is `runs/pictures/top_t13_grt.png`; both are of the earlier RTL. The
-partition of record, run s18b, is pictured in
-`runs/pictures/stripe_s18b_final.png` (final layout, wires drawn), and the
+partition of record, run s19, is pictured in
+`runs/pictures/stripe_s19_final.png` (final layout, wires drawn), and the
 top's placement on run s18's views in `runs/pictures/top_t14_grt.png`.
 
 ## Status
@@ -42,26 +42,21 @@ coverage and mutants groups in CI. The sustained workload takes 7,971
 cycles a tile and the slowest distributions found 8,684
 (`runs/bench_tile_credit_status.rst`).
 
-The partition's layout of record is run s18b (`runs/stripe_s18.rst`),
+The partition's layout of record is run s19 (`runs/stripe_s19.rst`),
 synthesized from commit 7901d42, whose `dog_predict` differs from the
 RTL of record only in the count pass and is proven equivalent to it at
-`LANES` = 1 (`scripts/equiv_predict.sh`). It is routed in detail with 0
-router violations, and its route ECO (61 delay cells, 4 macro clock
-drivers, 14 buffers that split three slow nets) was routed among the
-held wires of the rest with 0 router violations. The post-route stage
-then met setup and hold in every session on extracted parasitics. The
-whole sign-off run on its final views
-(`runs/signoff_dog_stripe_s18b.log`) gave SIGNOFF FAIL with 26 groups
-passed, setup, hold, LVS, IR, power, equivalence and the electrical
-limits among them. Three fail and stand in `signoff/pending`: port skew
-at SS (61.9 ps against 46.9) and clock slew at TT (61.8 ps against 60),
-and 38 corner spacings (6 in the drc windows) between nets that the
-route ECO routed again and held wires. The top was laid out again on
-run s18's views as far as global routing (run t14,
-`runs/top_t14.rst`), which failed with 5,849 overflows over
-`u_stripe0`, and its setup at SS misses by 103.9 ps at the unloader's
-flit clock gates, so neither level of the design of record has a
-verdict.
+`LANES` = 1 (`scripts/equiv_predict.sh`). After its route ECO (46 delay
+cells, 8 SRAM clock drivers, 14 buffers that split three slow nets, and
+one delay buffer of the tree builder taken out above three late gated
+branches) the whole partition was routed again with 0 router
+violations, and the post-route stage met setup and hold in every session
+on extracted parasitics. The whole sign-off run on its final views
+(`runs/signoff_dog_stripe_s19.log`) gives SIGNOFF PASS with 29 groups.
+Its core is 54.13% filled against 52 +- 2, which sign-off does not
+judge and which stands in `signoff/pending`. The top on run s19's views
+has been placed (run t15, `runs/top_t15.rst`), but it is not routed, so
+the design as a whole has no verdict. Run s18b, the layout before, is
+kept as a record (`runs/signoff_dog_stripe_s18b.log`).
 
 The layouts of the earlier RTL (commit 560d088) are kept as records:
 partition run s15 (SIGNOFF PASS, 29 groups, `runs/signoff_dog_stripe_s15b.log`),
@@ -83,7 +78,7 @@ RTL, the ECO, four sign-off runs and the hand-off) takes longer than one
 working session of the machine, so it was not run.
 
 The table gives each target against the latest measured result and the
-run that produced it. Runs s18 and s18b are on the synthesis of commit 7901d42,
+run that produced it. Runs s18, s18b and s19 are on the synthesis of commit 7901d42,
 proven equivalent to the RTL of record at one lane; runs
 s15 and t13 (marked "earlier RTL") are on the RTL of commit 560d088 and
 are records only. Sign-off figures are the command's, from the whole
@@ -92,26 +87,26 @@ SRAM paths and power rest on typical-only SRAM views and are estimates.
 
 | Target | Specification | Partition (`dog_stripe`) | Top (`dog_top`) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | s18b: SIGNOFF FAIL, 26 groups pass (clocks, routing and drc fail, in `signoff/pending`); earlier RTL: SIGNOFF PASS, 29 groups (s15) | none on the RTL of record; earlier RTL: SIGNOFF PASS, 30 groups (t13) | `runs/signoff_dog_stripe_s18b.log`, `runs/signoff_dog_stripe_s15b.log`, `runs/signoff_dog_top_t13.log` |
-| Setup at SS / TT / FF, func | no negative slack | s18b: +0.4 / +98.2 / +137.0 ps (ports +15.4 ps at SS); earlier RTL: +0.6 / +98.3 / +139.2 ps | earlier RTL: +7.9 / +155.4 / +211.3 ps | sign-off on s18b, s15 and t13 |
-| Setup at SS, shift | no negative slack | s18b: +15.4 ps (ports; registers +4,248.9 ps); earlier RTL: +9.6 ps | earlier RTL: +4,406.6 ps | sign-off on s18b, s15 and t13 |
-| Hold at SS / TT / FF | no negative slack | s18b: +20.2 / +14.5 / +2.2 ps; earlier RTL: +14.7 / +11.1 / +0.9 ps | earlier RTL: +13.6 / +13.5 / +7.9 ps | sign-off on s18b, s15 and t13 |
+| Sign-off | SIGNOFF PASS | s19: SIGNOFF PASS, 29 groups; earlier RTL: SIGNOFF PASS, 29 groups (s15) | none on the RTL of record; earlier RTL: SIGNOFF PASS, 30 groups (t13) | `runs/signoff_dog_stripe_s19.log`, `runs/signoff_dog_stripe_s15b.log`, `runs/signoff_dog_top_t13.log` |
+| Setup at SS / TT / FF, func | no negative slack | s19: +1.4 / +101.4 / +139.7 ps; earlier RTL: +0.6 / +98.3 / +139.2 ps | earlier RTL: +7.9 / +155.4 / +211.3 ps | sign-off on s19, s15 and t13 |
+| Setup at SS, shift | no negative slack | s19: +16.7 ps; earlier RTL: +9.6 ps | earlier RTL: +4,406.6 ps | sign-off on s19, s15 and t13 |
+| Hold at SS / TT / FF | no negative slack | s19: +20.0 / +14.4 / +0.7 ps; earlier RTL: +14.7 / +11.1 / +0.9 ps | earlier RTL: +13.6 / +13.5 / +7.9 ps | sign-off on s19, s15 and t13 |
 | Flat timing, both levels | no negative slack | earlier RTL: SS func setup +0.6 ps, hold +13.1 ps; FF func hold +0.9 ps; SS and FF shift pass | | `make flat-timing` on s15 and t13 |
-| Partition utilization | 52% | s18b: 54.13% routed (0.13 points over the band); earlier RTL: 54.77% routed (s15) | | `layout_check.tcl` and sign-off on s18b; `make layout-check` on s15 |
+| Partition utilization | 52% | s19: 54.13% routed (0.13 points over the band); earlier RTL: 54.77% routed (s15) | | `layout_check.tcl` and sign-off on s19; `make layout-check` on s15 |
 | Channels | at most 12 um | 10 um (s18) | earlier RTL: 10.0 um, 9.99 um to the top region | s18 floorplan check; `make layout-check` on t13 |
-| SLVT share | at most 32% | s18b: 9.18%; earlier RTL: 9.35% | earlier RTL: 3.49% | `layout_check.tcl` on s18b; `make layout-check` on t13 |
-| Static IR drop | 3% a rail, shared by the levels | s18b: 0.818% VDD, 0.773% VSS; earlier RTL: 0.793% VDD, 0.754% VSS | earlier RTL: 0.753% VDD, 0.830% VSS; sums with s15 1.547% and 1.583% | sign-off on s18, s15 and t13; `make ir-check` |
-| Power at TT | | s18b: 121.3 mW; earlier RTL: 127.6 mW | earlier RTL: 550.8 mW with the four partitions | sign-off on s18b, s15 and t13 |
-| DRC | none beyond a stock block's | s18b: 6 corner-to-corner spacings (M2 1, M3 5) in the windows drawn; earlier RTL: none beyond a stock block's | earlier RTL: none beyond a stock block's (452 of 2,256 windows) | sign-off on s18b, s15 and t13 |
-| LVS | no short or open | s18b: passes; earlier RTL: passes | earlier RTL: passes | sign-off on s18b, s15 and t13 |
-| Router violations | none | s18b: 0 from the router after the route ECO, 38 corner spacings in sign-off's routing check; earlier RTL: 0 (s15) | earlier RTL: 0 (t13) | s18b route ECO and sign-off; s15, t13 |
+| SLVT share | at most 32% | s19: 9.19%; earlier RTL: 9.35% | earlier RTL: 3.49% | `layout_check.tcl` on s19; `make layout-check` on t13 |
+| Static IR drop | 3% a rail, shared by the levels | s19: 0.815% VDD, 0.771% VSS; earlier RTL: 0.793% VDD, 0.754% VSS | earlier RTL: 0.753% VDD, 0.830% VSS; sums with s15 1.547% and 1.583% | sign-off on s19, s15 and t13; `make ir-check` |
+| Power at TT | | s19: 121.3 mW; earlier RTL: 127.6 mW | earlier RTL: 550.8 mW with the four partitions | sign-off on s19, s15 and t13 |
+| DRC | none beyond a stock block's | s19: none beyond a stock block's in the windows drawn; earlier RTL: the same | earlier RTL: none beyond a stock block's (452 of 2,256 windows) | sign-off on s19, s15 and t13 |
+| LVS | no short or open | s19: passes; earlier RTL: passes | earlier RTL: passes | sign-off on s19, s15 and t13 |
+| Router violations | none | s19: 0 from the router after the route ECO and in sign-off's routing check; earlier RTL: 0 (s15) | earlier RTL: 0 (t13) | s19 route ECO and sign-off; s15, t13 |
 | Global route overflow | none | s18: 0 (30.00% of resources, 943,497 um) | t14: 5,849 (M2 2,064, M4 3,784), all over `u_stripe0` | s18, t14 |
-| Spine delay d_ft | taken by the budgets at each corner | earlier RTL: 135.1 / 106.5 / 88.8 ps at SS / TT / FF (s13 and s15 views); the SDC takes 136.1, 106.5 and 88.8 ps | | s13 and s15 views |
+| Spine delay d_ft | taken by the budgets at each corner | s19: 128.2 / 100.5 / 83.5 ps at SS / TT / FF; earlier RTL: 135.1 / 106.5 / 88.8 ps (s15); the SDC takes 136.1, 106.5 and 88.8 ps | | s19 and s15 views |
 | Cells | about 25,000 a partition, 15,000 top | 79,736 at synthesis (s18, commit 7901d42; 79,500 for commit eda0321, not laid out) | 52,534 at synthesis | s18 and a synthesis of eda0321; CI synthesis |
 | Tile time | 9,500 cycles at one lane | | 7,971 (workload), 8,684 (slowest distributions found) | bench `test=workload`, `test=tile_time` |
 | Latency top to partition | at most 6 cycles | | 4 to `u_stripe3` | `make latency-check` on the synthesis of 7901d42 |
 | Latency between partitions | at most 4 cycles | 1 | | `make latency-check` on the synthesis of 7901d42 |
-| Scan | 16 + 16 segments, 17 chains | s18b: shift simulation passes on the final netlist, 32 segments, 18,148 flops; earlier RTL: passes (s14) | earlier RTL: 17 chains, 83,980 flops, passes (t13 with s15) | `make scan-sim-stripe` on s18b; `make scan-sim-stripe scan-sim-top` on s14, t13 |
+| Scan | 16 + 16 segments, 17 chains | s19: shift simulation passes on the final netlist, 32 segments, 18,148 flops; earlier RTL: passes (s14) | earlier RTL: 17 chains, 83,980 flops, passes (t13 with s15) | `make scan-sim-stripe` on s19; `make scan-sim-stripe scan-sim-top` on s14, t13 |
 | Reset | no control output unknown | | passes (three resets) on the RTL of record | `make reset-sim` |
 | ECO instances | at most 3% of the partition's | earlier RTL: attempt 10, 684 touched, 0.76% of 90,226 | | `make eco-count` on attempt 10 |
 
@@ -124,22 +119,21 @@ coverage and mutants in CI; the tile time at one lane (7,971 cycles, the
 slowest distributions found 8,684); the up channels' 8 credits after
 reset; the status on the trailer's handshake; the count pass at 2 to 4
 lanes; two Murphi models on the current rules; the reset simulation and
-the latency check on the RTL of record; the project's checks with their
+the latency check on the RTL of record; the partition's layout of run
+s19 with SIGNOFF PASS and its scan shift simulation; the project's checks with their
 bad inputs; the unit benches in CI; the late change's patches rebased on
 the RTL of record, with the changed design's design and bench groups
 passing.
 
-Open: the partition's sign-off on the RTL of record (run s18b fails port
-skew at SS, clock slew at TT, and 38 corner spacings that the held route
-of its ECO leaves); the top's layout on that partition (run t14, started
+Open: the top's layout on that partition (run t14, started
 from run s18's views, failed in global routing with 5,849 overflows over
 `u_stripe0` and misses setup at SS by 103.9 ps at the unloader's flit
 clock gates) and its sign-off run; flat timing, the drop split and scan
 shift simulation on those layouts; the late change's layout ECO on the
 new partition, the top on the changed partition, their sign-off and the
 hand-off of the changed design; release 1.0. The partition's
-utilization (54.13% routed in run s18b, four attempts) stands in
-`signoff/pending` with the three failing sign-off groups.
+utilization (54.13% routed in runs s18b and s19, four attempts) stands
+in `signoff/pending`.
 
 CI: `.ci/run` passed in a clean clone with an empty HOME on commit
 97db597 in 14 min 53 s and 91d2e00 in 13 min 58 s (6 jobs), on
@@ -182,15 +176,15 @@ Weaknesses found and not yet answered:
   reason (not confirmed in its source). The held route needs about 20.5
   GB at 2 threads.
 - Detailed routing of the partition takes 1 h 8 min at 14 threads and
-  37.3 GB (run s18). The route ECO (`route_eco.tcl`) therefore routes its
-  touched nets among the held wires of the rest, which the router reads
-  as special metal: it does not check corner spacing against them, so
-  sign-off's routing and drc groups found 32 and 5 corner spacings on run
-  s18 where the router reported none, and a violation against a held
-  wire stays to the last iteration. The held net of such a violation is
-  named by hand in `STRIPE_ROUTE_ECO_NETS` (run s18: `net11595`), since
-  the router refused the net's saved guides when it was freed after the
-  route (DRT-0218).
+  37.3 GB (run s18), and the route ECO routes the whole partition again
+  after its edits (59 min at 12 threads, 37.5 GB, run s19). A held route
+  (`ROUTE_ECO_REROUTE = held`) is quicker but routes the touched nets
+  among the rest as special metal, which the router does not check for
+  corner spacing: sign-off found 38 such spacings on run s18b.
+- The route ECO takes a delay buffer of the tree builder out of a late
+  branch only where the branch's sinks stay within 30 ps of the mean
+  register clock afterwards; the rule has taken out one buffer so far
+  (run s19), and hold at FF then read +0.7 ps at sign-off.
 - The route ECO looks for slow nets at SS against 288 ps, below the
   kit's 320 ps, because a long net read 9% more slew at FF than at SS;
   the margin rests on that one net (run s18).
