@@ -54,6 +54,7 @@ s18     dog_stripe   sign-off      +0.4        0            +2.4       0        
 t14     dog_top      global route  -103.9      n/a          +4.1       5,849    n/a    n/a
 t14b    dog_top      global route  -53.5       n/a          -9.0       0        n/a    n/a
 s19     dog_stripe   sign-off      +1.4        0            +0.7       0        0      n/a
+t15     dog_top      global route  -2.5        n/a          -8.5       0        n/a    n/a
 ======= ============ ============= =========== ============ ========== ======== ====== =============
 
 The sign-off command's own figures for the routed layouts of runs s6 and
@@ -141,3 +142,7 @@ a route ECO that takes the builder's delay buffer out of late clock
 branches and routes the whole partition again; its row gives the
 sign-off run's slacks (hold at FF) and the routing check's count
 (``runs/stripe_s19.rst``).
+
+Run t15 is the top on run s19's views with the west move of run t14b and
+small gates that drive their registers directly, taken through global
+routing (``runs/top_t15.rst``).

@@ -39,3 +39,16 @@ leaves from -12.0 to +63.7 ps of the target of 630.5 ps, 588 later than
 12 ps). Setup at SS in that session, on estimated parasitics, read +2.5
 ps, against -53.5 ps at the flit gates' enables in run t14b after its
 hold sessions; hold read -56.5 ps before the hold sessions.
+
+3. Hold sessions and global route
+=================================
+
+The hold sessions added 319 cells at SS and 2,042 at FF in func and 2 in
+shift; the check rounds removed none. After them setup at SS read -2.5
+ps on one endpoint, hold at SS +2.2 ps, and hold at FF -8.5 ps on two
+scan inputs (``g_up[3].u_rx.g_entry[1].word_q[128]`` and
+``g_up[0].u_rx.fill_q[3]``, SI pins), whose nets lie within the fast
+session's 150 ps setup guard. Global routing ended with 0 overflow, at
+21.59% of the resources (``5_1_grt.log``, 503 s). The top is not yet
+routed in detail; those three endpoints are left to its post-route
+stage and route ECO.

@@ -54,8 +54,10 @@ on extracted parasitics. The whole sign-off run on its final views
 (`runs/signoff_dog_stripe_s19.log`) gives SIGNOFF PASS with 29 groups.
 Its core is 54.13% filled against 52 +- 2, which sign-off does not
 judge and which stands in `signoff/pending`. The top on run s19's views
-has been placed (run t15, `runs/top_t15.rst`), but it is not routed, so
-the design as a whole has no verdict. Run s18b, the layout before, is
+is globally routed with 0 overflow (run t15, `runs/top_t15.rst`; setup
+-2.5 ps at SS on one endpoint and hold -8.5 ps at FF on two scan inputs
+after its hold sessions), but it is not routed in detail, so the design
+as a whole has no verdict. Run s18b, the layout before, is
 kept as a record (`runs/signoff_dog_stripe_s18b.log`).
 
 The layouts of the earlier RTL (commit 560d088) are kept as records:
@@ -100,7 +102,7 @@ SRAM paths and power rest on typical-only SRAM views and are estimates.
 | DRC | none beyond a stock block's | s19: none beyond a stock block's in the windows drawn; earlier RTL: the same | earlier RTL: none beyond a stock block's (452 of 2,256 windows) | sign-off on s19, s15 and t13 |
 | LVS | no short or open | s19: passes; earlier RTL: passes | earlier RTL: passes | sign-off on s19, s15 and t13 |
 | Router violations | none | s19: 0 from the router after the route ECO and in sign-off's routing check; earlier RTL: 0 (s15) | earlier RTL: 0 (t13) | s19 route ECO and sign-off; s15, t13 |
-| Global route overflow | none | s18: 0 (30.00% of resources, 943,497 um) | t14: 5,849 (M2 2,064, M4 3,784), all over `u_stripe0` | s18, t14 |
+| Global route overflow | none | s18: 0 (30.00% of resources, 943,497 um) | t15: 0 (21.59% of resources); t14: 5,849, all over `u_stripe0` | s18, t15, t14 |
 | Spine delay d_ft | taken by the budgets at each corner | s19: 128.2 / 100.5 / 83.5 ps at SS / TT / FF; earlier RTL: 135.1 / 106.5 / 88.8 ps (s15); the SDC takes 136.1, 106.5 and 88.8 ps | | s19 and s15 views |
 | Cells | about 25,000 a partition, 15,000 top | 79,736 at synthesis (s18, commit 7901d42; 79,500 for commit eda0321, not laid out) | 52,534 at synthesis | s18 and a synthesis of eda0321; CI synthesis |
 | Tile time | 9,500 cycles at one lane | | 7,971 (workload), 8,684 (slowest distributions found) | bench `test=workload`, `test=tile_time` |
@@ -125,18 +127,16 @@ bad inputs; the unit benches in CI; the late change's patches rebased on
 the RTL of record, with the changed design's design and bench groups
 passing.
 
-Open: the top's layout on that partition (run t14, started
-from run s18's views, failed in global routing with 5,849 overflows over
-`u_stripe0` and misses setup at SS by 103.9 ps at the unloader's flit
-clock gates) and its sign-off run; flat timing, the drop split and scan
-shift simulation on those layouts; the late change's layout ECO on the
-new partition, the top on the changed partition, their sign-off and the
-hand-off of the changed design; release 1.0. The partition's
-utilization (54.13% routed in runs s18b and s19, four attempts) stands
-in `signoff/pending`.
+Open: the top's detailed route on run s19's views (run t15 is globally
+routed with 0 overflow), its post-route stage, final views and sign-off
+run; flat timing, the drop split and top scan shift simulation on those
+layouts; the late change's layout ECO on the new partition, the top on
+the changed partition, their sign-off and the hand-off of the changed
+design; release 1.0. The partition's utilization (54.13% routed in runs
+s18b and s19, four attempts) stands in `signoff/pending`.
 
 CI: `.ci/run` passed in a clean clone with an empty HOME on commit
-97db597 in 14 min 53 s and 91d2e00 in 13 min 58 s (6 jobs), on
+108c8a6 (run s19) in 13 min 43 s, on 97db597 in 14 min 53 s and 91d2e00 in 13 min 58 s (6 jobs), on
 a53d5aa (the count pass mend and its unit bench) in 14 min 6 s, and on
 7901d42 in 14 min 45 s; later commits change records only. Its longest
 chain is the top's function groups (765 s on 91d2e00).
